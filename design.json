@@ -1,0 +1,49 @@
+{
+  "top": "phonolite_mac",
+  "files": [
+    "rtl/bit_synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/regfile_128x64.sv",
+    "rtl/march_engine.sv",
+    "rtl/write_transpose.sv",
+    "rtl/macro_port.sv",
+    "rtl/read_path.sv",
+    "rtl/attribute_bank.sv",
+    "rtl/write_ingress.sv",
+    "rtl/chunk_allocator.sv",
+    "rtl/primitive_queue.sv",
+    "rtl/reference_counter.sv",
+    "rtl/primitive_table.sv",
+    "rtl/release_queue.sv",
+    "rtl/fetch_pipeline.sv",
+    "rtl/fetch_crossbar.sv",
+    "rtl/register_port.sv",
+    "rtl/bist_controller.sv",
+    "rtl/phonolite_mac.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "phonolite_mac_tb",
+    "files": ["tb/phonolite_mac_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/reference_model.sv",
+  "macros": ["fakeram_256x128", "fakeregfile_128x64", "attribute_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/phonolite_mac/config.mk", "sdc": ["constraints/phonolite_mac/func.sdc"]},
+  "goal": {"figure": "bench_fetch_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
