@@ -341,25 +341,39 @@ Ordering
      - Outcome
    * - write beat, then a primitive or close of any meshlet
      - the primitive or close waits in the queue until the beat is in its SRAM
-   * - a fetch of a primitive that is still in the queue
-     - held until the entry is written, then served
-   * - a release of a primitive that is still in the queue
-     - held until the entry is written, then served; only primitives accepted
-       before the release are waited for
+   * - a primitive, then a fetch of it while it is still in the queue
+     - the fetch is held, with ``fetch_ready`` low, until the entry of the
+       last primitive of that ID accepted before the fetch is written
+   * - a primitive, then a release of it while it is still in the queue
+     - the release is held until that entry is written
    * - a release, then a new primitive with the same ID
      - the new primitive waits at the queue head until the release has read
-       and cleared the entry
+       and cleared the entry. Releases accepted after the primitive are not
+       waited for.
    * - fetch and release on one table macro in one cycle
-     - the fetch reads first
+     - the fetch reads first. A release also yields to an insert into its
+       macro.
+   * - fetch, then a release of the same primitive
+     - the release reads the table only after every fetch accepted before it,
+       and the chunk stays allocated until the fetch has read its banks. The
+       release may be accepted at the same edge as the last fetch.
    * - release, then a fetch of the same primitive
      - the fetch returns undefined data and sets ``FETCH_NOT_LIVE``
-   * - fetch, then a release of the same primitive
-     - the chunk stays allocated until the fetch has read its banks
+   * - entry written, then a fetch of that primitive
+     - ``fetch_live_valid`` is high in the cycle after the writing edge. A
+       fetch accepted at that edge is held for one cycle.
    * - close, then allocation of the same meshlet index
-     - the allocation waits until the close has taken effect; the old close
-       acts only on the old chunks
+     - the allocation waits until the close has taken effect, and the old
+       close acts only on the old chunks. Only a close accepted before the
+       allocation, or at the same edge, is waited for.
    * - allocation, then a beat of that meshlet before the grant
      - the beat is held until the grant
+   * - close, then a write group of that meshlet
+     - the group writes nothing and sets ``WRITE_MESHLET``, unless an
+       allocation of that index is waiting for its grant, in which case the
+       group is held for the grant
+   * - a chunk freed, then an allocation
+     - the chunk can be granted from the next edge
    * - two write groups to the same vertex and attribute
      - the later group's data is stored
    * - BIST and any functional port
@@ -387,7 +401,8 @@ the entry, and the chunks of the old entry never return to the pool.
      - the beat is taken as the expected component with every lane masked
    * - 1
      - ``WRITE_MESHLET``
-     - a group whose meshlet is neither allocated nor waiting for its grant
+     - a group whose meshlet is not open (never allocated, or closed) and not
+       waiting for its grant
      - the group writes nothing
    * - 2
      - ``WRITE_LANE``
@@ -399,12 +414,14 @@ the entry, and the chunks of the old entry never return to the pool.
      - the allocation is dropped
    * - 4
      - ``ALLOC_OPEN``
-     - allocation of an index that is open and has no accepted close
+     - allocation of an index that is open and has no close accepted before
+       the allocation, judged when the allocation leaves the allocation
+       register
      - the allocation is dropped
    * - 5
      - ``PRIM_MESHLET``
      - a primitive or close whose meshlet is not open when it reaches the
-       queue head
+       queue head, while no allocation of that index waits for its grant
      - dropped
    * - 6
      - ``PRIM_VERTEX``
