@@ -1,0 +1,256 @@
+module chunk_allocator #(
+  parameter  int NUM_CHUNKS     = 64,
+  localparam int CHUNK_BITS     = $clog2(NUM_CHUNKS),
+  localparam int MESHLET_CHUNKS = NUM_CHUNKS / 16,
+  localparam int LIST_BITS      = MESHLET_CHUNKS * CHUNK_BITS
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  core_ready,
+
+  input  logic                  alloc_valid,
+  output logic                  alloc_ready,
+  input  logic [4:0]            alloc_meshlet,
+  input  logic [5:0]            alloc_vertices,
+
+  output logic                  alloc_pending,
+  output logic [4:0]            alloc_pending_meshlet,
+  input  logic                  close_pending,
+
+  input  logic [4:0]            write_lookup_meshlet,
+  output logic                  write_lookup_open,
+  output logic                  write_lookup_pending,
+  output logic [5:0]            write_lookup_vertices,
+  output logic [LIST_BITS-1:0]  write_lookup_chunks,
+
+  input  logic [4:0]            prim_lookup_meshlet,
+  output logic                  prim_lookup_open,
+  output logic [5:0]            prim_lookup_vertices,
+  output logic [LIST_BITS-1:0]  prim_lookup_chunks,
+
+  input  logic                  close_valid,
+  input  logic [4:0]            close_meshlet,
+
+  output logic [NUM_CHUNKS-1:0] chunk_allocated,
+  input  logic [NUM_CHUNKS-1:0] chunk_free,
+  output logic [7:0]            free_chunk_count,
+
+  output logic [8:0]            error_set
+);
+
+  localparam int SIZE_BITS  = 9 - CHUNK_BITS;
+  localparam int CLASS_BITS = CHUNK_BITS - 5;
+  localparam int INDEX_BITS = CHUNK_BITS - 4;
+
+  logic [NUM_CHUNKS-1:0] free_map;
+
+  logic [31:0]          meshlet_open;
+  logic [5:0]           meshlet_vertices [32];
+  logic [LIST_BITS-1:0] meshlet_chunks [32];
+
+  logic                  pending_valid;
+  logic [4:0]            pending_meshlet;
+  logic [5:0]            pending_vertices;
+  logic [INDEX_BITS-1:0] grant_index;
+  logic [LIST_BITS-1:0]  granted_chunks;
+  logic [LIST_BITS-1:0]  granted_chunks_next;
+
+  logic                  vertices_bad;
+  logic                  index_busy;
+  logic                  index_waits;
+  logic                  grant_step;
+  logic                  grant_last;
+  logic [INDEX_BITS-1:0] last_index;
+  logic [NUM_CHUNKS-1:0] class_free;
+  logic                  class_found;
+  logic [CHUNK_BITS-1:0] class_chunk;
+  logic                  any_found;
+  logic [CHUNK_BITS-1:0] any_chunk;
+  logic [CHUNK_BITS-1:0] grant_chunk;
+  logic                  accept;
+  logic [5:0]            quarter_total [4];
+  logic [5:0]            quarter_count [4];
+  logic [1:0]            granted;
+
+  function automatic logic [CHUNK_BITS:0] lowest_set(input logic [NUM_CHUNKS-1:0] bits);
+    logic                  found [CHUNK_BITS+1][NUM_CHUNKS];
+    logic [CHUNK_BITS-1:0] index [CHUNK_BITS+1][NUM_CHUNKS];
+    for (int i = 0; i < NUM_CHUNKS; i++) begin
+      found[0][i] = bits[i];
+      index[0][i] = '0;
+    end
+    for (int level = 1; level <= CHUNK_BITS; level++) begin
+      for (int i = 0; i < (NUM_CHUNKS >> level); i++) begin
+        found[level][i] = found[level-1][2*i] || found[level-1][2*i+1];
+        index[level][i] = found[level-1][2*i] ? index[level-1][2*i] : index[level-1][2*i+1];
+        index[level][i][level-1] = !found[level-1][2*i];
+      end
+      for (int i = (NUM_CHUNKS >> level); i < NUM_CHUNKS; i++) begin
+        found[level][i] = 1'b0;
+        index[level][i] = '0;
+      end
+    end
+    return {found[CHUNK_BITS][0], index[CHUNK_BITS][0]};
+  endfunction
+
+  // lookups
+  assign write_lookup_open     = meshlet_open[write_lookup_meshlet];
+  assign write_lookup_pending  = pending_valid && pending_meshlet == write_lookup_meshlet;
+  assign write_lookup_vertices = meshlet_vertices[write_lookup_meshlet];
+  assign write_lookup_chunks   = meshlet_chunks[write_lookup_meshlet];
+
+  assign prim_lookup_open      = meshlet_open[prim_lookup_meshlet];
+  assign prim_lookup_vertices  = meshlet_vertices[prim_lookup_meshlet];
+  assign prim_lookup_chunks    = meshlet_chunks[prim_lookup_meshlet];
+
+  assign alloc_pending         = pending_valid;
+  assign alloc_pending_meshlet = pending_meshlet;
+  assign chunk_allocated       = ~free_map;
+
+  // allocation register
+  assign accept       = alloc_valid && alloc_ready;
+  assign vertices_bad = pending_vertices == 6'd0 || pending_vertices > 6'd32;
+  assign index_busy   = meshlet_open[pending_meshlet];
+  assign index_waits  = index_busy && close_pending;
+  assign last_index   = INDEX_BITS'((pending_vertices - 6'd1) >> SIZE_BITS);
+  assign grant_step   = pending_valid && !vertices_bad && !index_busy && any_found;
+  assign grant_last   = grant_step && grant_index == last_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      grant_index   <= '0;
+    end else if (accept) begin
+      pending_valid <= 1'b1;
+      grant_index   <= '0;
+    end else if (pending_valid) begin
+      if (vertices_bad || (index_busy && !index_waits) || grant_last)
+        pending_valid <= 1'b0;
+      if (grant_step)
+        grant_index <= grant_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pending_meshlet  <= alloc_meshlet;
+      pending_vertices <= alloc_vertices;
+    end
+  end
+
+  // chunk choice
+  // Chunk j comes from the class whose low index bits equal those of j, and
+  // from any free chunk once that class is empty, so a full class never
+  // stalls a grant.
+  always_comb begin
+    for (int c = 0; c < NUM_CHUNKS; c++) begin
+      if (CLASS_BITS == 0)
+        class_free[c] = free_map[c];
+      else
+        class_free[c] = free_map[c] &&
+                        CHUNK_BITS'(c) % (1 << CLASS_BITS) == CHUNK_BITS'(grant_index) % (1 << CLASS_BITS);
+    end
+  end
+
+  assign {class_found, class_chunk} = lowest_set(class_free);
+  assign {any_found, any_chunk}     = lowest_set(free_map);
+  assign grant_chunk                = class_found ? class_chunk : any_chunk;
+
+  // free map
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHUNKS; c++) begin
+      if (!rst_n)
+        free_map[c] <= 1'b1;
+      else if (grant_step && grant_chunk == CHUNK_BITS'(c))
+        free_map[c] <= 1'b0;
+      else if (chunk_free[c])
+        free_map[c] <= 1'b1;
+    end
+  end
+
+  // meshlet table
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 32; m++) begin
+      if (!rst_n)
+        meshlet_open[m] <= 1'b0;
+      else if (grant_last && pending_meshlet == 5'(m))
+        meshlet_open[m] <= 1'b1;
+      else if (close_valid && close_meshlet == 5'(m))
+        meshlet_open[m] <= 1'b0;
+    end
+  end
+
+  // The chunk list is collected during the grant and written to the entry
+  // in one cycle with the vertex count.
+  always_comb begin
+    granted_chunks_next = granted_chunks;
+    granted_chunks_next[CHUNK_BITS*int'(grant_index) +: CHUNK_BITS] = grant_chunk;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_step)
+      granted_chunks <= granted_chunks_next;
+  end
+
+  for (genvar m = 0; m < 32; m++) begin : g_meshlet
+    logic entry_clock;
+
+    clock_gate u_entry_clock_gate (
+      .clock       (clk),
+      .enable      (grant_last && pending_meshlet == 5'(m)),
+      .test_enable (scan_en),
+      .gated_clock (entry_clock)
+    );
+
+    logic [5:0]           vertices_q;
+    logic [LIST_BITS-1:0] chunks_q;
+
+    always_ff @(posedge entry_clock) begin
+      vertices_q <= pending_vertices;
+      chunks_q   <= granted_chunks_next;
+    end
+
+    assign meshlet_vertices[m] = vertices_q;
+    assign meshlet_chunks[m]   = chunks_q;
+  end
+
+  // ready and free count
+  // The count is summed over two cycles and lags the map by two, so ready
+  // waits until two cycles after the last grant before it trusts the count.
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_total[q] = '0;
+      for (int c = q * NUM_CHUNKS / 4; c < (q + 1) * NUM_CHUNKS / 4; c++)
+        quarter_total[q] = quarter_total[q] + 6'(free_map[c]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 4; q++)
+        quarter_count[q] <= 6'(NUM_CHUNKS / 4);
+      free_chunk_count <= 8'(NUM_CHUNKS);
+      granted          <= 2'b00;
+      alloc_ready      <= 1'b0;
+    end else begin
+      quarter_count    <= quarter_total;
+      free_chunk_count <= 8'(quarter_count[0]) + 8'(quarter_count[1]) + 8'(quarter_count[2]) + 8'(quarter_count[3]);
+      granted          <= {granted[0], grant_step};
+      alloc_ready      <= core_ready && !pending_valid && !accept && granted == 2'b00 &&
+                          free_chunk_count >= 8'(MESHLET_CHUNKS);
+    end
+  end
+
+  // errors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_set <= '0;
+    end else begin
+      error_set    <= '0;
+      error_set[3] <= pending_valid && vertices_bad;
+      error_set[4] <= pending_valid && !vertices_bad && index_busy && !index_waits;
+    end
+  end
+
+endmodule

@@ -1,0 +1,230 @@
+module write_ingress #(
+  parameter  int NUM_CHUNKS     = 64,
+  localparam int CHUNK_BITS     = $clog2(NUM_CHUNKS),
+  localparam int MESHLET_CHUNKS = NUM_CHUNKS / 16,
+  localparam int LIST_BITS      = MESHLET_CHUNKS * CHUNK_BITS
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 core_ready,
+
+  input  logic                 write_valid,
+  output logic                 write_ready,
+  input  logic [4:0]           write_meshlet,
+  input  logic [2:0]           write_attr,
+  input  logic [1:0]           write_comp,
+  input  logic [31:0]          write_lane_mask,
+  input  logic [1023:0]        write_data,
+
+  output logic                 bank_write_valid,
+  output logic [1:0]           bank_write_comp,
+  output logic [2:0]           bank_write_attr,
+  output logic [31:0]          bank_write_mask,
+  output logic [223:0]         bank_write_row,
+  output logic [1023:0]        bank_write_data,
+  input  logic [3:0]           bank_write_credit,
+
+  output logic [4:0]           write_lookup_meshlet,
+  input  logic                 write_lookup_open,
+  input  logic                 write_lookup_pending,
+  input  logic [5:0]           write_lookup_vertices,
+  input  logic [LIST_BITS-1:0] write_lookup_chunks,
+  input  logic                 alloc_pending,
+  input  logic [4:0]           alloc_pending_meshlet,
+
+  output logic [2:0]           write_groups_outstanding,
+  output logic                 write_group_drained,
+
+  output logic [8:0]           error_set
+);
+
+  localparam int SIZE_BITS = 9 - CHUNK_BITS;
+
+  // beat register
+  logic          beat_valid;
+  logic [1:0]    beat_position;
+  logic          beat_may_hold;
+  logic [4:0]    beat_meshlet;
+  logic [2:0]    beat_attr;
+  logic [1:0]    beat_comp;
+  logic [31:0]   beat_mask;
+  logic [1023:0] beat_data;
+
+  // group state
+  logic [1:0]    next_position;
+  logic [4:0]    group_meshlet;
+  logic [2:0]    group_attr;
+  logic          group_blocked;
+  logic [2:0]    outstanding [4];
+
+  logic          accept;
+  logic          awaited_meshlet;
+  logic          group_start;
+  logic          group_first;
+  logic          beat_held;
+  logic          beat_sent;
+  logic          beat_blocked;
+  logic          beat_in_order;
+  logic [2:0]    beat_attr_used;
+  logic [31:0]   lane_in_range;
+  logic [31:0]   lane_enable;
+  logic [8:0]    lane_slot [32];
+
+  logic [2:0]    outstanding_after_credit [4];
+  logic [2:0]    outstanding_max;
+  logic [2:0]    outstanding_after_max;
+  logic          credit_each_bank;
+  logic [1:0]    position_after_accept;
+
+  assign accept          = write_valid && write_ready;
+  assign group_start     = accept && next_position == 2'd0;
+  assign awaited_meshlet = alloc_pending && alloc_pending_meshlet == write_meshlet;
+
+  // beat capture
+  // Only the valid bit depends on write_valid, which keeps the north inputs
+  // one gate from their flops. The payload is loaded in every cycle in which
+  // the register is not holding a beat.
+  logic beat_clock;
+
+  clock_gate u_beat_clock_gate (
+    .clock       (clk),
+    .enable      (!beat_held),
+    .test_enable (scan_en),
+    .gated_clock (beat_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_valid <= 1'b0;
+    else if (!beat_held)
+      beat_valid <= accept;
+  end
+
+  always_ff @(posedge beat_clock) begin
+    beat_position <= next_position;
+    beat_may_hold <= awaited_meshlet;
+    beat_meshlet  <= write_meshlet;
+    beat_attr     <= write_attr;
+    beat_comp     <= write_comp;
+    beat_mask     <= write_lane_mask;
+    beat_data     <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      next_position <= 2'd0;
+    else if (accept)
+      next_position <= next_position + 2'd1;
+  end
+
+  // group framing
+  assign group_first          = beat_position == 2'd0;
+  assign write_lookup_meshlet = group_first ? beat_meshlet : group_meshlet;
+  assign beat_attr_used       = group_first ? beat_attr : group_attr;
+  assign beat_held            = beat_valid && group_first && beat_may_hold && write_lookup_pending;
+  assign beat_sent            = beat_valid && !beat_held;
+  assign beat_blocked         = group_first ? !write_lookup_open : group_blocked;
+  assign beat_in_order        = beat_comp == beat_position &&
+                                (group_first || (beat_meshlet == group_meshlet && beat_attr == group_attr));
+
+  always_ff @(posedge clk) begin
+    if (beat_sent && group_first) begin
+      group_meshlet <= beat_meshlet;
+      group_attr    <= beat_attr;
+      group_blocked <= beat_blocked;
+    end
+  end
+
+  // lane mapping
+  always_comb begin
+    for (int v = 0; v < 32; v++) begin
+      lane_in_range[v] = 6'(v) < write_lookup_vertices;
+      lane_slot[v]     = {write_lookup_chunks[CHUNK_BITS*(v >> SIZE_BITS) +: CHUNK_BITS],
+                          SIZE_BITS'(v)};
+      lane_enable[v]   = beat_mask[v] && lane_in_range[v] && beat_in_order && !beat_blocked;
+    end
+  end
+
+  assign bank_write_valid = beat_sent;
+  assign bank_write_comp  = beat_position;
+  assign bank_write_attr  = beat_attr_used;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        bank_write_mask[8*b + k]                = lane_enable[4*k + b];
+        bank_write_row[56*b + 7*k +: 7]         = lane_slot[4*k + b][8:2];
+        bank_write_data[256*b + 32*k +: 32]     = beat_data[32*(4*k + b) +: 32];
+      end
+    end
+  end
+
+  // credits
+  // A bank has a group outstanding from the first beat's acceptance until its
+  // credit returns. Four are allowed, one for each group buffer.
+  always_comb begin
+    outstanding_max       = '0;
+    outstanding_after_max = '0;
+    for (int b = 0; b < 4; b++) begin
+      outstanding_after_credit[b] = outstanding[b] - 3'(bank_write_credit[b]);
+      if (outstanding[b] > outstanding_max)
+        outstanding_max = outstanding[b];
+      if (outstanding_after_credit[b] > outstanding_after_max)
+        outstanding_after_max = outstanding_after_credit[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (!rst_n)
+        outstanding[b] <= '0;
+      else
+        outstanding[b] <= outstanding_after_credit[b] + 3'(group_start);
+    end
+  end
+
+  // The drain pulse is registered and reaches the queue one edge after its
+  // credit, when the count already leaves that group out. An entry written at
+  // that edge takes the count and is not stepped down by the pulse.
+  assign write_groups_outstanding = outstanding_max;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_group_drained <= 1'b0;
+    else
+      write_group_drained <= outstanding_max != outstanding_after_max;
+  end
+
+  // ready
+  // Ready drops for one cycle after the first beat of a group whose meshlet
+  // has an allocation pending, so a beat that must wait for its grant is
+  // found before another beat can arrive behind it.
+  assign credit_each_bank      = outstanding_after_max != 3'd4;
+  assign position_after_accept = next_position + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_ready <= 1'b0;
+    else if (accept)
+      write_ready <= core_ready && !beat_held && !(group_start && awaited_meshlet) &&
+                     (position_after_accept != 2'd0 || credit_each_bank);
+    else
+      write_ready <= core_ready && !beat_held &&
+                     (next_position != 2'd0 || credit_each_bank);
+  end
+
+  // errors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_set <= '0;
+    end else begin
+      error_set    <= '0;
+      error_set[0] <= beat_sent && !beat_in_order;
+      error_set[1] <= beat_sent && group_first && beat_blocked;
+      error_set[2] <= beat_sent && beat_in_order && !beat_blocked &&
+                      (beat_mask & ~lane_in_range) != 32'd0;
+    end
+  end
+
+endmodule
