@@ -1,0 +1,157 @@
+module release_queue (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          core_ready,
+
+  input  logic          release_valid,
+  output logic          release_ready,
+  input  logic [9:0]    release_prim,
+
+  input  logic [15:0]   queue_entry_valid,
+  input  logic [159:0]  queue_entry_prim,
+  input  logic [15:0]   queue_dequeue,
+
+  output logic          release_lookup_request,
+  output logic [9:0]    release_lookup_prim,
+  input  logic          release_lookup_grant,
+  input  logic [27:0]   release_lookup_entry,
+
+  output logic [3:0]    release_pending_valid,
+  output logic [39:0]   release_pending_prim,
+  output logic [3:0]    release_entry_valid,
+  output logic [3:0]    release_entry_waiting,
+  output logic [39:0]   release_entry_prim,
+
+  output logic          release_slots_valid,
+  output logic [26:0]   release_slots,
+  output logic          release_not_live
+);
+
+  logic              arrival_valid;
+  logic [9:0]        arrival_prim;
+  logic [15:0]       arrival_wait;
+
+  logic [3:0]        entry_valid;
+  logic [9:0]        entry_prim [4];
+  logic [15:0]       entry_wait [4];
+  logic [1:0]        head;
+  logic [1:0]        tail;
+
+  logic              accept;
+  logic              pop;
+  logic [2:0]        count;
+  logic              lookup_pending;
+
+  assign accept = release_valid && release_ready;
+  assign pop    = release_lookup_grant;
+
+  // arrival register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      arrival_prim <= release_prim;
+    end
+  end
+
+  // queued primitives accepted before this release
+  // The primitive queue takes a new entry one cycle after its port accepts
+  // it, so the match runs one cycle after acceptance: it then sees every
+  // primitive accepted at an earlier edge and none accepted at the same edge.
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      arrival_wait[s] = queue_entry_valid[s] && !queue_dequeue[s] &&
+                        queue_entry_prim[10*s +: 10] == arrival_prim;
+    end
+  end
+
+  // ring of four entries
+  // The entries stay in place and only the pointers move, so the grant, which
+  // depends on the south fetch inputs, drives few loads. Ready leaves the
+  // grant out for the same reason and may fall one cycle early.
+  always_comb begin
+    count = 3'd0;
+    for (int e = 0; e < 4; e++) begin
+      count = count + {2'd0, entry_valid[e]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head          <= 2'd0;
+      tail          <= 2'd0;
+      entry_valid   <= 4'd0;
+      release_ready <= 1'b0;
+      for (int e = 0; e < 4; e++) begin
+        entry_wait[e] <= 16'd0;
+      end
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (arrival_valid && tail == 2'(e)) begin
+          entry_valid[e] <= 1'b1;
+          entry_wait[e]  <= arrival_wait;
+        end else begin
+          entry_valid[e] <= entry_valid[e] && !(pop && head == 2'(e));
+          entry_wait[e]  <= entry_wait[e] & ~queue_dequeue;
+        end
+      end
+      head          <= head + 2'(pop);
+      tail          <= tail + 2'(arrival_valid);
+      release_ready <= core_ready && count + {2'd0, arrival_valid} + {2'd0, accept} < 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (arrival_valid && tail == 2'(e)) begin
+        entry_prim[e] <= arrival_prim;
+      end
+    end
+  end
+
+  assign release_lookup_request = entry_valid[head] && entry_wait[head] == 16'd0;
+  assign release_lookup_prim    = entry_prim[head];
+
+  // A release still waiting for its own queued primitive is left out, because
+  // that primitive would otherwise wait for this release before its insert.
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      release_pending_valid[e]         = entry_valid[e] && entry_wait[e] == 16'd0;
+      release_pending_prim[10*e +: 10] = entry_prim[e];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      release_entry_valid[e]         = entry_valid[e];
+      release_entry_waiting[e]       = entry_wait[e] != 16'd0;
+      release_entry_prim[10*e +: 10] = entry_prim[e];
+    end
+  end
+
+  // live check on the entry read at the last edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_pending      <= 1'b0;
+      release_slots_valid <= 1'b0;
+      release_not_live    <= 1'b0;
+    end else begin
+      lookup_pending      <= pop;
+      release_slots_valid <= lookup_pending && release_lookup_entry[27];
+      release_not_live    <= lookup_pending && !release_lookup_entry[27];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_pending) begin
+      release_slots <= release_lookup_entry[26:0];
+    end
+  end
+
+endmodule
