@@ -1,0 +1,272 @@
+Timing constraints
+------------------
+
+Each level has one SDC file for each mode, in ps and fF, under
+``constraints/phonolite_mac`` and ``constraints/attribute_bank``. Every file
+stands alone, because the flow copies the SDC it reads into its results. The
+flow places and repairs with ``func.sdc``. After clock tree synthesis it must
+source that file again with ``::clock_tree_built`` set to 1, so that the port
+delays count from the mean arrival of the built tree. Timing views must be
+written from ``views.sdc``. It holds no mode pin, so the view keeps the
+functional, memory test and scan arcs, and it sets no driver on the clock
+pins, because ``write_timing_model`` would add that cell's delay to every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``func.sdc``
+     - sign-off mode ``func`` and the flow
+   * - ``bist.sdc``
+     - sign-off mode ``bist``
+   * - ``shift.sdc``
+     - sign-off mode ``shift``
+   * - ``views.sdc``
+     - timing views of the level
+
+Port delays count from the mean clock arrival at the registers. Before the
+tree is built they are set against the ideal clock. Inputs are driven by
+``BUFx2_ASAP7_75t_R``, the clock pins by ``BUFx4_ASAP7_75t_R``, and every
+output drives 4 fF. Every ``-min`` delay is 0.
+
+Top-level port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input and output delay
+   * - ``write_*``
+     - north
+     - ``clk``
+     - 440 ps
+   * - ``alloc_*``, ``prim_*``
+     - west
+     - ``clk``
+     - 400 ps
+   * - ``fetch_*``, ``release_*``
+     - south
+     - ``clk``
+     - 355 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - east
+     - ``reg_clk`` (``clk`` in ``shift``)
+     - 4 ns
+   * - ``scan_in``, ``scan_out``
+     - east
+     - ``clk``, ``shift`` only
+     - 2.5 ns
+
+In ``shift`` the clock multiplexer puts the register domain on ``clk``, so
+its pins are timed to ``clk`` there and ``reg_clk`` reaches no register.
+``rst_n`` and ``reg_rst_n`` are asynchronous and have no input delay (see
+`Timing exceptions`_). ``scan_mode``, ``scan_en`` and ``bist_mode`` are held
+by case analysis in every mode.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered next to its pin, and the top drives each
+input from a register or from logic behind a register in the same cycle. A
+port path is therefore one register-to-register path of the core clock that
+the pin splits into a partition share and a top share. Of the 888.8 ps period,
+26.7 ps is setup uncertainty, and 862.1 ps is shared.
+
+The partition share covers only the cells next to the pin. The worst port
+paths of the placed partition (slow corner, estimated parasitics, 5% derate,
+before timing repair) are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Input path (``read_row[6]``)
+     - Output path (``read_data[25]``)
+   * - clock to QN of ``SDFHx1`` and the inverter after it
+     - 
+     - 128 ps
+   * - input driver into the pin net
+     - 40 ps
+     - 
+   * - port buffer (``BUFx2``)
+     - 73 ps
+     - 47 ps
+   * - wire to the pin register
+     - 7 ps
+     - 
+   * - setup of ``SDFHx1``
+     - 40 ps
+     - 
+   * - sum
+     - 160 ps
+     - 176 ps
+
+The partition is given 222.1 ps, which leaves 63 ps on inputs and 46 ps on
+outputs for the spread of the port registers' clock arrivals around the mean.
+The top is given the rest, 640 ps, for its launching or capturing register,
+the logic in front of the pin and the route along the spine. The same value
+serves both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input delay (max, min)
+     - Output delay (max, min)
+   * - ``rst_n``, ``write_*``, ``read_*``, ``bist_start``, ``bist_done``,
+       ``bist_fail``
+     - all
+     - 640 ps, 0
+     - 640 ps, 0
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - 3 ns, 0
+     - 3 ns, 0
+
+The scan budget of 3 ns is the top's own 2.5 ns pin budget and 0.5 ns for the
+route from the east pins to the partition pins. Of the 5 ns shift cycle the
+partition keeps 1.85 ns after the 150 ps of uncertainty. A ``-min`` of 0 is
+safe because the top launches every input from a register, so an input
+changes no earlier than one clock-to-output delay after the edge. Flat timing
+of both levels with extracted parasitics must confirm the budgets.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level
+     - Modes
+     - Reason
+   * - ``scan_mode`` at 0
+     - top
+     - ``func``, ``bist``
+     - the clock multiplexer gives the register domain ``reg_clk``
+   * - ``scan_mode`` at 1
+     - top
+     - ``shift``
+     - the register domain shifts on ``clk`` with the other chains
+   * - ``scan_en`` at 0
+     - both
+     - ``func``, ``bist``
+     - scan multiplexers and clock gate test enables pass functional data
+   * - ``scan_en`` at 1
+     - both
+     - ``shift``
+     - every flop takes SI and every clock gate is open
+   * - ``bist_mode`` at 0, or at 1 in ``bist``
+     - both
+     - all
+     - the pin is static, and selects the March engines at every macro port
+   * - ``scan_in`` at 0
+     - both
+     - ``func``, ``bist``
+     - the first SI pin of a chain keeps its setup check while ``scan_en``
+       is low, so the pin is held rather than left untimed
+   * - ``bank_*/scan_out`` at 0
+     - top
+     - ``func``, ``bist``
+     - the partition gates ``scan_out`` with ``scan_en``, which its timing
+       view cannot show
+   * - max delay 888.8 ps from ``rst_n`` and ``reg_rst_n``, no hold check
+     - top
+     - all
+     - an asynchronous reset that reaches its synchronizer within one core
+       period is sampled in at least two of the three cycles for which it
+       must be held
+   * - max delay 4,888.8 ps from ``bist_start`` to ``clk``, no hold check
+     - top
+     - ``func``, ``bist``
+     - the pin keeps its 4 ns budget on ``reg_clk`` but is sampled directly
+       by a ``clk`` synchronizer, and gets one core period beyond that budget
+   * - max delay 888.8 ps between ``clk`` and ``reg_clk`` in both
+       directions, no hold check
+     - top
+     - ``func``, ``bist``
+     - every crossing is a toggle or level into a two-flop synchronizer or
+       data held until such a synchronizer has passed its qualifier, which
+       gives the data at least two destination cycles
+
+Every bound is set with ``-ignore_clock_latency``. There are no clock groups,
+multicycle paths or disabled arcs, and no false path covers a setup check.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+All crossings are at the top, in the register port. The partition has one
+clock and a reset that the top has already synchronized. In ``shift`` both
+sides of the register port run on ``clk``, so only the two resets remain
+asynchronous there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Receiver
+     - Scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - ``u_core_reset``
+     - reset
+   * - ``reg_rst_n``
+     - pin
+     - register domain
+     - ``u_reg_reset``
+     - reset
+   * - ``bist_start``
+     - pin on ``reg_clk``
+     - ``clk``
+     - ``u_register_port.u_bist_start_sync``
+     - synchronizer
+   * - ``request_toggle``
+     - register domain
+     - ``clk``
+     - ``u_register_port.u_request_sync``
+     - synchronizer
+   * - synchronized ``reg_rst_n``
+     - register domain
+     - ``clk``
+     - ``u_register_port.u_register_reset_sync``
+     - synchronizer
+   * - ``request_select``, ``request_clear``
+     - register domain
+     - ``clk``
+     - ``serve_select``, ``serve_clear``, enabled by the synchronized
+       request toggle
+     - qualified
+   * - ``acknowledge_toggle``
+     - ``clk``
+     - register domain
+     - ``u_register_port.u_acknowledge_sync``
+     - synchronizer
+   * - ``core_blocked``
+     - ``clk``
+     - register domain
+     - ``u_register_port.u_core_blocked_sync``
+     - synchronizer
+   * - ``bist_done`` of ``u_bist_controller``
+     - ``clk``
+     - register domain
+     - ``u_register_port.u_bist_done_sync``
+     - synchronizer
+   * - ``bist_fail_any``
+     - ``clk``
+     - register domain
+     - ``u_register_port.u_bist_fail_sync``
+     - synchronizer
+   * - ``answer_data``
+     - ``clk``
+     - register domain
+     - ``reg_rdata``, enabled by the synchronized acknowledge toggle
+     - qualified

@@ -1,0 +1,34 @@
+export DESIGN_NAME = phonolite_mac
+export DESIGN_NICKNAME = phonolite_mac
+
+include $(dir $(DESIGN_CONFIG))../common.mk
+
+# synthesis
+NUM_CHUNKS ?= 32
+export VERILOG_TOP_PARAMS = NUM_CHUNKS $(NUM_CHUNKS)
+export SYNTH_BLACKBOXES = attribute_bank
+
+# hardened partition
+BANK_VIEWS ?= $(PROJECT_DIR)/build/flow/attribute_bank/abstract
+export ADDITIONAL_LEFS += $(BANK_VIEWS)/attribute_bank.lef
+export SLOW_LIB_FILES += $(BANK_VIEWS)/attribute_bank_slow.lib
+export FAST_LIB_FILES += $(BANK_VIEWS)/attribute_bank_fast.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/phonolite_mac/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/phonolite_mac/macro_place.tcl
+export PDN_TCL = $(FLOW_DIR)/phonolite_mac/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/phonolite_mac/pins.tcl
+export DIE_ASPECT_RATIO = 1.2
+export CHANNEL_HEIGHT_MAX = 12
+export SPINE_UTILIZATION_LIMIT = 0.6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_V = M5 M7
+# the write port has about 1,070 pins within the spine, which needs every track of M5 and M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = 6
+export SCAN_OWN_CHAIN_CLOCKS = reg_clk

@@ -1,0 +1,5 @@
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}

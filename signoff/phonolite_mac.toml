@@ -1,0 +1,77 @@
+include = "signoff/phonolite_mac.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/phonolite_mac/results/asap7/phonolite_mac/base/1_2_yosys.v"
+odb = "build/flow/phonolite_mac/results/asap7/phonolite_mac/base/6_final.odb"
+gds = "build/flow/phonolite_mac/results/asap7/phonolite_mac/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/phonolite_mac/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/phonolite_mac/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/phonolite_mac/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/macro_fault_pkg.sv", "macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/macro_fault_pkg.sv", "macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "attribute_bank"
+lef = "build/flow/attribute_bank/abstract/attribute_bank.lef"
+gds = "build/flow/attribute_bank/results/asap7/attribute_bank/base/6_final.gds"
+lib = { slow = "build/flow/attribute_bank/abstract/attribute_bank_slow.lib", typical = "build/flow/attribute_bank/abstract/attribute_bank_typical.lib", fast = "build/flow/attribute_bank/abstract/attribute_bank_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops and stitched into six chains after synthesis, the top chains' scan_out is then gated by scan_en, and the partitions' chains are stitched at their own level"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "each raw reset is sampled only by its own two-flop synchronizer, and every flop behind it resets synchronously"
+
+# register port, reg_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+modes = ["func", "bist"]
+reason = "the start pin is a level on reg_clk, synchronized into clk and edge-detected there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*request_toggle", "*u_reg_reset*"]
+modes = ["func", "bist"]
+reason = "the access request is a toggle, and the register domain's synchronized reset is a level, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_select*", "*request_clear*"]
+modes = ["func", "bist"]
+reason = "address decode and clear mask are held from the request toggle until the acknowledge, and clk samples them only once the synchronized toggle differs from its acknowledge"
+
+# register port, clk to reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*acknowledge_toggle", "*core_blocked", "*u_bist_controller*bist_done*", "*bist_fail_any"]
+modes = ["func", "bist"]
+reason = "acknowledge toggle, core reset status and BIST result levels, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*answer_data*"]
+modes = ["func", "bist"]
+reason = "the read answer is written one clk cycle before the acknowledge toggles and held until the next access, and reg_rdata takes it only after the synchronized acknowledge matches the request"
