@@ -26,24 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "phonolite_mac_tb",
-    "files": ["tb/phonolite_mac_tb.sv"],
+    "files": [
+      "tb/reference_model.sv",
+      "tb/phonolite_mac_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=collision",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=full_pool",
+      "+test=lifecycle",
+      "+test=prim_rate",
+      "+test=register",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64", "attribute_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "attribute_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/phonolite_mac/config.mk", "sdc": ["constraints/phonolite_mac/func.sdc"]},
-  "goal": {"figure": "bench_fetch_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/phonolite_mac/config.mk",
+    "sdc": [
+      "constraints/phonolite_mac/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fetch_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -40,6 +40,7 @@
       "rtl/register_port.sv",
       "rtl/bist_controller.sv",
       "rtl/phonolite_mac.sv",
+      "tb/reference_model.sv",
       "tb/phonolite_mac_tb.sv"
     ],
     "inc": [],
@@ -47,7 +48,17 @@
     "seconds": 40,
     "instance": "dut.bank_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=collision",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=errors",
+      "+test=full_pool",
+      "+test=lifecycle",
+      "+test=prim_rate",
+      "+test=register",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

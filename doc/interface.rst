@@ -236,7 +236,7 @@ Address map
    * - slots
      - 512, slot index 9 bits
    * - chunks
-     - ``NUM_CHUNKS`` (64 as built; 32 or 128 are legal), each of
+     - ``NUM_CHUNKS`` (32 as built; 64 and 128 are legal), each of
        512 / ``NUM_CHUNKS`` slots
    * - meshlets
      - 32 indices, at most 32 vertices each
@@ -346,6 +346,8 @@ Ordering
        last primitive of that ID accepted before the fetch is written
    * - a primitive, then a release of it while it is still in the queue
      - the release is held until that entry is written
+   * - a primitive and a fetch or release of its ID at the same edge
+     - the fetch or release counts as accepted before the primitive
    * - a release, then a new primitive with the same ID
      - the new primitive waits at the queue head until the release has read
        and cleared the entry. Releases accepted after the primitive are not

@@ -43,12 +43,20 @@ The allocator grants chunk ``j`` of a meshlet from the chunks whose low index
 bits equal those of ``j`` (one bit at 64 chunks, two at 128, none at 32) while
 that class has a free chunk, and from any free chunk otherwise.
 
+``NUM_CHUNKS`` is 32 as built, so a chunk holds 16 slots and a meshlet needs
+at most two. The chunk count is the largest that fits the top's scan budget.
+Six chains of at most 800 flops hold 4,800 flops, the register domain takes a
+chain of its own, and the core flops must therefore fit in five chains. At 64
+chunks the top synthesized to 4,839 flops, at 32 chunks to 3,811 (Phonolite-MAC
+run records, first synthesis). The RTL default and the flow's setting are the
+same value, so that equivalence holds between them.
+
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition next to its pin. The
-top drives each input from a register or from logic behind a register in the
-same cycle.
+The top drives each partition input from a register or from logic behind a
+register in the same cycle. The port budgets are given in the Phonolite-MAC
+timing constraints.
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +144,61 @@ same cycle.
      - 8, 8
      - scan chains 0 to 7
 
-The write buffer holds four group buffers of eight rows of 128 bits, with a
-mask bit for each component of each row. A group drains after its fourth beat.
-Each macro takes one pending row of the oldest group that has one in every
-cycle in which it has no read. A row with all four components enabled is
-written directly. A row with some components enabled is read from its macro in
-a free cycle, merged and written in a later free cycle. A row with none is
-skipped. Reads always take their macro in the cycle they need it, so the read
-latency is fixed.
+Every partition input is registered next to its pin and every output comes
+from a register, except ``clk`` and the scan ports. ``scan_in`` and
+``scan_out`` join the chains directly, and ``scan_en`` drives the scan
+multiplexers and the clock gates' test enables. ``rst_n`` is registered once
+at the pin, so the partition needs it low for at least two cycles.
 
-The read path holds the address and data of the bank's previous read. A read
-of the same address, with no write to that address since, is served from that
-register without a macro access.
+Write transpose
+~~~~~~~~~~~~~~~
+
+The write buffer holds four group buffers of eight rows of 128 bits, with a
+mask bit for each component of each row, the eight rows of the lanes and the
+attribute of the group. A new group takes the lowest-numbered free buffer.
+The buffers' age is kept in an order matrix, and the fourth beat completes a
+group. Sixteen clock gates gate the buffer capture, one for each buffer and
+component (264 to 323 flops each).
+
+Each macro has a pick register and a write word (data, address and component
+mask). In every cycle the pick register takes one pending row of the oldest
+group that has one for that macro, so writes to a macro stay in group order.
+The word is written in every cycle in which the macro has no read. A row with
+all four components enabled is written directly and a row with none is
+skipped. A row with some components enabled is read from the macro in a free
+cycle, the disabled components are taken from the stored word at the next
+edge, and the merged word is written in a later free cycle, so a partial row
+takes at least three macro cycles. A buffer is freed once none of its rows is
+waiting, picked or held in a write word, and each freed buffer sends one
+``write_credit`` pulse. Credits leave one per cycle, and a second credit in
+the same cycle is held in a count.
+
+A single group reaches its first macro write seven edges after the pin
+register samples its first beat, and its credit is high after nine edges with
+two rows per macro. The write port sustains a beat every cycle as long as the
+top returns each credit to the partition pin within about six edges.
+
+Read path
+~~~~~~~~~
+
+Reads always take their macro in the cycle they need it, so the read latency
+is fixed at two edges. The read path keeps the address of the previous read
+and a valid bit, and its data is the ``read_data`` register. A read of the
+same address is served from that register without a macro access, which
+frees the macro for drains. Only a macro write to that address invalidates it.
+No read is forwarded from the write buffer. A read of a row that is still in a
+buffer, a pick register or a write word returns the old word, and the top's
+ordering rules keep this from happening in normal use.
+
+Memory test
+~~~~~~~~~~~
+
+``bist_mode`` is taken from its pin register, and functional ports are
+ignored from the next cycle. A ``bist_start`` pulse runs March C- on the four
+macros in parallel: any(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0) and down(r0), with all-zero and all-one words. Each macro has a
+comparator over all 128 bits and a sticky fail flag, and a new start clears
+the flags. ``bist_done`` rises 2,562 cycles after the start pulse is sampled.
 
 Fetch pipeline
 --------------
@@ -176,3 +227,288 @@ Fetch pipeline
    * - F5
      - spine, south
      - crossbar from four banks to three lanes into the response register
+
+The table macro samples the address straight from ``fetch_prim`` at the
+accepting edge. In F1 the table word is selected, the live bit checked, the
+collision rounds worked out and the request stored in one of two request
+entries. A vertex reads in the round after each distinct earlier slot in its
+bank, and the same slot twice is one read. The bank reads of the oldest entry
+are driven in the next cycle. In F5 the crossbar loads the response register.
+Each of its three lanes is clock-gated, so lanes read in earlier rounds hold
+their data until the last round.
+
+``fetch_ready`` stays high only if the rounds still to issue, the rounds of
+the request in F1 and one round for a request at the next edge fit in two
+cycles. It is low for one cycle for each extra round and while a request waits
+for its entry. A colliding request therefore takes 6 cycles plus its own
+extra rounds plus at most 2, and a collision-free request at most 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (unit test of the fetch units)
+     - Latency
+     - ``fetch_ready`` low
+   * - lone request, or one request a cycle
+     - 6
+     - 0 cycles
+   * - two-way collision, and the request after it
+     - 7, 7
+     - 1 cycle
+   * - three-way collision, and the request after it
+     - 8, 8
+     - 2 cycles
+   * - three-way collision right after a three-way collision
+     - 10
+     - 
+
+A fetch is held when, in F1, its ID matches a queue entry or the insert
+written at its lookup edge. It waits until those queue slots have left the
+queue, then reads the table once more (oldest first) and is never held again.
+Later requests wait behind it. A fetch accepted at the same edge as its
+primitive is not ordered after it, because the queue shows a new entry one
+cycle after acceptance, and it reports ``FETCH_NOT_LIVE``. A fetch is also not
+live when a release of its ID accepted at an earlier edge is still waiting.
+
+``inflight_chunks`` is decoded from the request entries and the F2 and F3
+stages. A chunk is marked from the cycle after acceptance to the cycle after
+its SRAM read.
+
+Write ingress
+-------------
+
+The ingress registers each beat at the north edge, looks up its meshlet in
+the meshlet table, and sends each bank its eight lanes with their rows and
+masks through a register. It keeps the framing of write groups. The hold or
+``WRITE_MESHLET`` decision of a group is made at its first beat, and a framing
+error on a first beat starts a group of that beat's own meshlet and attribute
+with every lane masked. Every group goes to all four banks and takes a credit
+in each, including groups that write nothing.
+
+A beat is held for its grant only if an allocation of its meshlet was already
+waiting when the beat was accepted. A beat accepted in the same cycle as its
+allocation counts as after it. While a new allocation of index ``m`` waits, a
+beat of ``m`` belongs to the new use, so dispatch must send every beat of a use
+before its close. After the first beat of such a group ``write_ready`` drops
+for one cycle.
+
+The ingress counts the groups started and, for each bank, the groups drained
+(credits returned). These counts give the primitive queue its ordering rule.
+
+Allocator
+---------
+
+The allocator holds the free map, the allocation register and the meshlet
+table (open bit, vertex count and chunk list of each of the 32 indices). It
+grants one chunk a cycle, the lowest free chunk of the class or else the lowest
+free chunk, and writes the chunk list and vertex count in one cycle, when the
+meshlet becomes open. ``alloc_ready`` rises three cycles after the last grant,
+and only while enough chunks are free for a meshlet of 32 vertices.
+``free_chunk_count`` follows the free map two cycles late. The allocated bit
+of a chunk is the inverse of its free bit.
+
+A close that has been accepted but has not taken effect is not stored in the
+allocator. It asks the primitive queue whether a close of the waiting index is
+in the queue's port register or entries, and holds the allocation until there
+is none.
+
+Primitive queue
+---------------
+
+The queue holds 16 entries in order, each a primitive or a close. The head
+leaves the queue when every write group started at or before the edge that
+accepted it has drained in all four banks, so a primitive accepted inside a
+group waits for the whole group. A head primitive also waits while a release
+of its ID that was accepted before it is pending. A head whose meshlet is not
+open waits if an allocation of that index is in the allocation register, and
+is otherwise dropped with ``PRIM_MESHLET``.
+
+A head primitive is translated to three slots and written into the table. In
+the same cycle its three increments go to the reference counter. A close
+leaves the queue at least one cycle after the increments ahead of it, closes
+its meshlet's chunks in the counter and frees the meshlet table entry. Drops
+and closes leave from the insert register. ``queue_entry_valid`` shows a
+primitive in the slot that it will take from the cycle after its acceptance.
+
+Reference counter
+-----------------
+
+Each chunk has a 12-bit count and a closed bit. The three increments of an
+insert and the three decrements of a release are decoded into per-chunk deltas
+of -3 to +3, which are registered ahead of the one-cycle add. A chunk frees
+when it is allocated, closed, its count is zero, its delta register is zero
+and no fetch of it is in flight. The counter tolerates a close up to one cycle
+before the last increment ahead of it, and the queue sends it at least one
+cycle after, which leaves one cycle of margin. The count pipeline model showed
+that the free decision needs only the F1 stage and the held request of the
+in-flight vector. F2 and F3 are kept as margin.
+
+Primitive table and release queue
+---------------------------------
+
+The table holds one 32-bit entry per primitive in four ``fakeregfile_128x64``
+macros (macro ``prim[2:1]``, row ``prim[9:3]``, half ``prim[0]``), with the
+live bit in bit 31 and the three slots in bits 26:0. After reset every row is
+written to zero, and ``core_ready`` rises 129 cycles after the reset is
+released. Inserts always win the write port.
+
+A release goes into an arrival register and then a ring of four entries. Its
+wait set, the queued primitives of its ID, is taken one cycle after
+acceptance. A release reads its entry and clears the live bit at the same edge,
+on a macro that no fetch, fetch re-read or insert uses in that cycle, and
+only once no fetch re-read is due. Its decrements and any ``RELEASE_NOT_LIVE``
+pulse follow one cycle after the read. ``release_pending`` lists every
+release that has not cleared its entry and is not itself waiting for a queued
+primitive. A release that waits for its own primitive is left out, because
+that primitive would otherwise wait for the release.
+
+Register port
+-------------
+
+An access crosses from ``reg_clk`` to ``clk`` as a request toggle through a
+two-flop synchronizer, with the address, write flag and data held in
+registers until the acknowledge. The acknowledge toggle and the read data
+return the same way. ``reg_ack`` is sampled five ``reg_clk`` edges after the
+edge that samples ``reg_req`` (six if a synchronizer resolves late).
+
+The core domain sends one level, ``core_blocked``, to the register side. It
+is high from the core reset until the table is cleared. While the register
+side sees it, a pending or new access completes locally with 0xFFFFFFFF and
+the request toggle is cleared. An access that the core had not answered when
+its reset arrived completes with 0xFFFFFFFF and is not performed. An access
+that the core answered before the reset completes with its answer, or with
+0xFFFFFFFF if the register side sees the block first. The answer is held one
+extra cycle before ``reg_ack``, so that the block is checked again. Table
+clearing keeps the block high for 128 cycles (114 ns), longer than the four
+``reg_clk`` cycles the register side needs to clear its toggle, so no phantom
+access can occur.
+
+The core sees a register reset about one ``reg_clk`` cycle before it sees the
+request toggle fall, and clears its acknowledge and any access in progress,
+so the fall is never taken for a new request.
+
+``bist_start`` is synchronized into ``clk`` and its rising edge is detected
+there. An edge that reaches the core during ``rst_n`` is ignored, and a level
+held high through ``rst_n`` is not a new edge. A start is ignored while the
+test runs or while ``bist_mode`` is low. The ``bist_done`` and ``bist_fail``
+pins come from synchronizers into the register domain, cleared by
+``reg_rst_n``.
+
+BIST controller
+---------------
+
+The controller runs March C- on the four table macros, two backgrounds of 128
+words and ten operations a word, 2,560 cycles, and starts the partitions with
+one pulse. The partitions' done flags are read only after the table test has
+ended, which avoids a stale done from an earlier run. Bits 19:4 of the result
+are the partitions' fail flags, and bits 3:0 are sticky flags cleared at the
+start. From the ``bist_start`` pin edge to the ``bist_done`` pin takes 2,588
+``clk`` cycles in the unit test of the controller, against the limit of 3,000.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks every core register, the four partitions and all 20 macros.
+``reg_clk`` clocks the register side of the register port and the BIST pins.
+The register domain is clocked through a clock multiplexer that selects
+``clk`` while ``scan_mode`` is high, so that every scan chain shifts on one
+clock. The multiplexer switches only while both clocks are stopped.
+
+Each reset is synchronized in its own domain by two flops, and every register
+behind it uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Only control state is reset. Wide data registers (the write
+buffers, the crossbar holding registers and the response data) are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - ``bist_mode``
+     - ``clk`` period
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 888.8 ps
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 888.8 ps
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 5 ns
+
+Setup uncertainty is 3% of the period and hold uncertainty 10 ps. Timing
+carries 5% derates on cells and nets, early and late, and 10% on the two
+macros, which have only a typical Liberty view.
+
+Floorplan
+---------
+
+The partition's core area follows from its macros, its cells and the
+utilization of 54%:
+
+.. math::
+
+   A_{core} = \frac{A_{macro} + A_{cell}}{0.54}
+
+Four ``fakeram_256x128`` macros take 4 x 16.72 x 84 = 5,618 um2. With about
+2,800 um2 of standard cells the core is about 15,600 um2, a square of about
+125 um. The final size is set from the first synthesis's cell area and
+recorded in the Phonolite-MAC run records.
+
+The top is a rectangle near 1.2:1. A vertical spine of about 64 um runs
+through the middle with ``bank_0`` (north) and ``bank_2`` (south) to its west
+in R0 and ``bank_1`` and ``bank_3`` to its east in MY, so that every
+partition's port edge abuts the spine. A horizontal channel of at most 12 um
+separates the north and south partitions, and partition sides that face the
+die edge lie on it. With partitions of 125 um the die is about 314 x 262 um.
+
+Top routing cannot cross a partition horizontally, because M7 is vertical and
+M8 and M9 carry supply. The north write pins therefore lie within the spine's
+width on M5 and M7, the south fetch, release and clock pins likewise, and the
+west and east pins lie on M4 and M6 within the span of the horizontal channel.
+
+Data flows down the spine. The write ingress is placed at the north end, the
+allocator and reference counter in the middle next to the channel that brings
+the west ports in, and the primitive table, fetch pipeline and crossbar in the
+southern half. The register port sits at the east end of the channel. Each
+partition has its write ports at the north end of its spine edge and its read
+ports at the south end.
+
+Inside a partition the four RAMs lie against the outer edge in two
+back-to-back pairs, with the pin edges of each pair facing a shared logic
+channel of about 10 um. The write buffers, the read multiplexer and the port
+registers lie between the macros and the spine edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7.
+
+Clock tree
+----------
+
+``clk`` enters at the south edge within the spine. The top trunk runs up the
+spine and branches to the four partition clock pins, the four table macros
+and the top flops. Insertion at the slow corner is budgeted at 280 ps inside a
+partition from its clock pin and 260 ps from the ``clk`` pin to the partition
+clock pins, which leaves 55 ps of the 595 ps limit for the difference between
+the budgets and the built trees. The top's own sinks are balanced to the mean
+arrival at the partitions' sinks, so that the skew over every flop and macro
+clock pin of both levels stays within 100 ps. Macro clock pins hang on the
+register tree, not on a separate macro tree.
+
+Power grid
+----------
+
+The partition grid has M1 and M2 rails, M5 straps across the cells and the
+RAMs' M4 supply stripes, and M6 straps that are its supply pins. The top adds
+an M8 and M9 mesh over the whole die that reaches the partitions' M6 straps
+and the spine's own straps through M7 vias. The 2% static drop limit is split
+into 0.5% inside a partition and 1.5% for the top grid, because the two drops
+add. The drop analysis takes 3 mW for each 256x128 macro and 1 mW for each
+128x64 macro.
