@@ -18,6 +18,8 @@ module read_path (
   logic       macro_read;
 
   logic       last_valid;
+  logic [6:0] last_row;
+  logic [2:0] last_attr;
   logic [1:0] last_macro;
   logic [7:0] last_address;
   logic       last_written;
@@ -30,7 +32,7 @@ module read_path (
   // request decode
   assign read_macro = read_row[1:0] ^ read_attr[1:0];
   assign read_address = {read_row[6:2], read_attr};
-  assign repeat_hit = last_valid && last_macro == read_macro && last_address == read_address;
+  assign repeat_hit = last_valid && last_row == read_row && last_attr == read_attr;
   assign macro_read = read_request && !repeat_hit;
 
   always_comb begin
@@ -40,6 +42,8 @@ module read_path (
   end
 
   // repeated-row address
+  assign last_macro = last_row[1:0] ^ last_attr[1:0];
+  assign last_address = {last_row[6:2], last_attr};
   assign last_written = port_written[last_macro] && word_address[last_macro] == last_address;
 
   always_ff @(posedge clock) begin
@@ -54,8 +58,8 @@ module read_path (
 
   always_ff @(posedge clock) begin
     if (macro_read) begin
-      last_macro <= read_macro;
-      last_address <= read_address;
+      last_row <= read_row;
+      last_attr <= read_attr;
     end
   end
 

@@ -45,10 +45,15 @@ module write_transpose (
   logic [3:0][7:0]      next_lane;
   logic [3:0][3:0]      next_mask;
   logic [3:0]           select_load;
+  logic [3:0]           spare_load;
   logic [3:0][7:0]      row_picked;
 
   logic [3:0][3:0]      select_group;
   logic [3:0][7:0]      select_lane;
+  logic [3:0]           spare_valid;
+  logic [3:0][3:0]      spare_group;
+  logic [3:0][7:0]      spare_lane;
+  logic [3:0][3:0]      spare_mask;
   logic [3:0][3:0]      word_group;
 
   logic [3:0]           group_in_port;
@@ -176,12 +181,15 @@ module write_transpose (
   end
 
   // selected row per macro
+  // the next row is picked into a spare entry while the selection waits for its port, because
+  // port_taken arrives late behind the read decode and must not reach the pick or row_waiting
   always_comb begin
     row_picked = '0;
     for (int m = 0; m < 4; m++) begin
       select_load[m] = !drain_valid[m] || port_taken[m];
+      spare_load[m] = !spare_valid[m];
       for (int g = 0; g < 4; g++) begin
-        row_picked[g] = row_picked[g] | ({8{select_load[m] && group_pick[m][g]}} & lane_pick[m][g]);
+        row_picked[g] = row_picked[g] | ({8{spare_load[m] && group_pick[m][g]}} & lane_pick[m][g]);
       end
     end
   end
@@ -189,11 +197,25 @@ module write_transpose (
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       drain_valid <= '0;
+      spare_valid <= '0;
     end else begin
       for (int m = 0; m < 4; m++) begin
         if (select_load[m]) begin
-          drain_valid[m] <= |group_has[m];
+          drain_valid[m] <= spare_valid[m] || |group_has[m];
+          spare_valid[m] <= 1'b0;
+        end else if (spare_load[m]) begin
+          spare_valid[m] <= |group_has[m];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int m = 0; m < 4; m++) begin
+      if (spare_load[m]) begin
+        spare_group[m] <= group_pick[m];
+        spare_lane[m] <= next_lane[m];
+        spare_mask[m] <= next_mask[m];
       end
     end
   end
@@ -202,9 +224,15 @@ module write_transpose (
   always_ff @(posedge clock) begin
     for (int m = 0; m < 4; m++) begin
       if (select_load[m]) begin
-        select_group[m] <= group_pick[m];
-        select_lane[m] <= next_lane[m];
-        drain_mask[m] <= next_mask[m];
+        if (spare_valid[m]) begin
+          select_group[m] <= spare_group[m];
+          select_lane[m] <= spare_lane[m];
+          drain_mask[m] <= spare_mask[m];
+        end else begin
+          select_group[m] <= group_pick[m];
+          select_lane[m] <= next_lane[m];
+          drain_mask[m] <= next_mask[m];
+        end
       end
       if (port_taken[m]) begin
         word_group[m] <= select_group[m];
@@ -232,7 +260,8 @@ module write_transpose (
   always_comb begin
     group_in_port = '0;
     for (int m = 0; m < 4; m++) begin
-      group_in_port = group_in_port | select_group[m] | ({4{port_holding[m]}} & word_group[m]);
+      group_in_port = group_in_port | select_group[m] | ({4{spare_valid[m]}} & spare_group[m])
+                    | ({4{port_holding[m]}} & word_group[m]);
     end
   end
 
