@@ -1,0 +1,190 @@
+Phonolite-MAC testbench
+=======================
+
+The testbench ``phonolite_mac_tb`` drives every port of ``phonolite_mac`` as
+the Phonolite-MAC interface describes it and compares every output with a
+transaction-level reference model. It is written from the interface alone and
+does not look inside the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/reference_model.sv``
+     - package ``phonolite_mac_reference``: meshlet generations, chunk counts,
+       primitive table, write history, error bits and the expected fetch
+       responses
+   * - ``tb/phonolite_mac_tb.sv``
+     - clocks, port drivers, monitors, checks and the runs
+
+The bench also uses ``macro_fault_pkg`` from the behavioural macro models to
+plant stuck bits for the memory test.
+
+Operation
+---------
+
+Each port has a queue of transfers. A transfer is offered after the falling
+edge of its clock once its gate opens (a number of earlier transfers accepted,
+a primitive reported live, or a cycle reached) and is held until the rising
+edge that accepts it. Outputs are sampled just after the falling edge, so
+every check sees the values that the next rising edge samples.
+
+The model takes the accepted transfers of each edge in the order allocation,
+primitive, write, fetch and release. A fetch response may contain, for each
+component, the value held when the primitive was accepted or any value written
+to that component after it, up to the accepting edge of the fetch. A
+component that was never written is not checked. The model reads ``CONFIG``
+at the start of each run and follows the chunk count it reports, because the
+interface allows 32, 64 and 128 chunks. Only the ``register`` run holds
+``CONFIG`` to the 64 chunks that the interface gives as built.
+
+Every cycle the bench checks the fetch response order, data and latency, the
+order of ``fetch_live_valid`` reports, that no response or report comes
+unasked, that ``alloc_ready`` is high only with a 32-vertex grant free, that
+no ready changes with the inputs of its own cycle, the readies during and
+after each reset and while ``bist_mode`` is high, and that ``scan_out`` is 0.
+On the register port it checks ``reg_ack`` against the requests, the read and
+write data, the access length and the BIST pins. A failed check prints a line
+starting with ``BENCH FAIL`` and the run ends with ``BENCH PASS`` only when
+none failed.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Content
+     - Figures
+   * - ``+test=workload``
+     - strip, fan and list streams, one and eight attributes per primitive,
+       a write beat and a collision-free fetch offered every cycle, each
+       primitive fetched after its live report (about 23,000 cycles)
+     - ``fetch_rate_pct``, ``write_rate_pct``, ``fetch_latency_cycles``
+   * - ``+test=collision``
+     - isolated requests with two and three vertices in one bank and with
+       repeated slots, a collision-free request accepted right after each
+       collision (at most 8 cycles), a collision-free stream and a mixed stream
+     -
+   * - ``+test=bist``
+     - March C- without a fault, with a stuck bit in macro 1 of ``bank_2`` and
+       with one in table macro 3, ``BIST_FAIL``, ``STATUS`` and the pins,
+       ``reg_rst_n`` after the test, then functional use after ``rst_n``
+     - ``march_cycles``
+   * - ``+test=reset_core``
+     - ``rst_n`` in mid-traffic with a register read in flight, the outcomes
+       of the reset table, and transfers on all five ports offered in the first
+       cycle after the release
+     -
+   * - ``+test=reset_reg``
+     - ``reg_rst_n`` with a read and then a write in flight during core
+       traffic, and a request held through the release
+     -
+   * - ``+test=errors``
+     - each bit of ``ERROR`` with its outcome, and clearing one bit at a time
+     -
+   * - ``+test=full_pool``
+     - pool filled, an allocation held, two meshlets closed and released, the
+       allocation accepted and the new meshlet's data read back
+     -
+   * - ``+test=lifecycle``
+     - last primitive and its close back to back with the pool one chunk short
+       of a grant, index reuse behind a queued close, a delayed release and a
+       new primitive with the same ID, lane masks that differ between the
+       beats of a group, and a write to a row that a bank has just read
+     -
+   * - ``+test=prim_rate``
+     - a primitive every cycle during a write stream, a fetch in the cycle
+       after the live report, and fetches and releases of primitives that are
+       still queued
+     - ``prim_rate_pct``
+   * - ``+test=register``
+     - every register, low address bits, unmapped addresses, read-only writes,
+       write 1 to clear and a chain of back-to-back accesses
+     - ``register_access_cycles``
+   * - ``+test=random +seed=1``
+     - six rounds of up to 20 concurrent meshlets with random sizes, masks,
+       vertices, fetch timing, idle cycles, register reads and injected
+       protocol errors, each round drained and checked at rest
+     -
+
+``+trace`` prints every transfer, response and register access.
+
+Bounds
+------
+
+The interface gives no figure for the following. The bench uses these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+     - Basis
+   * - readies low after ``rst_n`` falls
+     - from the fourth edge
+     - a reset must stay asserted three cycles, so it acts within three
+   * - readies after ``rst_n`` rises
+     - low for 128 edges, all five high by edge 136
+     - 128 clearing cycles plus the synchronizer and the ready register
+   * - fetch latency
+     - from ``6 + k`` to ``max(6 + k + p, r + 1 + k)``
+     - ``k`` extra cycles of the request's collision, ``p`` those of a request
+       accepted one edge earlier, ``r`` the edge of the previous response
+   * - fetch of a primitive still queued
+     - 4,000 cycles
+     - watchdog only, the interface leaves it open
+   * - allocation after its chunks are freed
+     - 24 cycles from the release that frees them
+     - release queue and table read 3, delta register and count 2, free
+       decision and bitmap 2, ``alloc_ready`` 1, taken three times over
+   * - allocation held with two grants free
+     - 1,000 cycles
+     - watchdog only
+   * - March C-
+     - 3,000 ``clk`` cycles
+     - the interface, 2,560 cycles of operations plus the crossings
+   * - register access
+     - 16 ``reg_clk`` cycles
+     - "about six" in the interface
+   * - BIST pins after ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - two synchronizer stages and the output register, doubled
+   * - core state seen by the register port
+     - 4 ``reg_clk`` cycles
+     - an access that starts this soon after the core leaves reset may still
+       return 0xFFFFFFFF
+
+Assumptions
+-----------
+
+Where the interface is silent the bench takes these readings and keeps its
+stimulus away from the cases that they do not cover.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Reading
+   * - a write accepted after a primitive
+     - may or may not be seen by that primitive's fetches
+   * - a primitive or close whose meshlet's allocation is accepted but not yet
+       granted
+     - counts as open
+   * - write, primitive, fetch or release of one meshlet or ID in the same
+       edge as its allocation, close or release
+     - never offered
+   * - first beat of a group with a component other than 0
+     - starts the group, with that beat masked
+   * - write to a meshlet whose close is accepted but has not taken effect
+     - never offered
+   * - fetch or release of a primitive that will be dropped at the queue head
+     - never offered
+   * - register bits that the address map does not name
+     - not checked, except that unmapped addresses read 0
+   * - ``STATUS`` bit 0 while ``bist_mode`` is high
+     - not checked
+   * - ``bist_start`` during the table clear
+     - never offered
