@@ -1,6 +1,10 @@
 include = "signoff/phonolite_mac.limits.toml"
 design = "design.json"
 
+# views of the routed partition; CI points this at the placed partition's views
+[vars]
+bank_views = "build/flow/attribute_bank/abstract"
+
 [files]
 synth = "build/flow/phonolite_mac/results/asap7/phonolite_mac/base/1_2_yosys.v"
 odb = "build/flow/phonolite_mac/results/asap7/phonolite_mac/base/6_final.odb"
@@ -28,9 +32,9 @@ model = ["macros/macro_fault_pkg.sv", "macros/fakeram_256x128.v"]
 
 [[macro]]
 name = "attribute_bank"
-lef = "build/flow/attribute_bank/abstract/attribute_bank.lef"
+lef = "$bank_views/attribute_bank.lef"
 gds = "build/flow/attribute_bank/results/asap7/attribute_bank/base/6_final.gds"
-lib = { slow = "build/flow/attribute_bank/abstract/attribute_bank_slow.lib", typical = "build/flow/attribute_bank/abstract/attribute_bank_typical.lib", fast = "build/flow/attribute_bank/abstract/attribute_bank_fast.lib" }
+lib = { slow = "$bank_views/attribute_bank_slow.lib", typical = "$bank_views/attribute_bank_typical.lib", fast = "$bank_views/attribute_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -75,3 +79,7 @@ scheme = "qualified"
 from = ["*answer_data*"]
 modes = ["func", "bist"]
 reason = "the read answer is written one clk cycle before the acknowledge toggles and held until the next access, and reg_rdata takes it only after the synchronized acknowledge matches the request"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the kit's clock gate cell is a latch and an AND on the clock; simulated flat without it, the gated registers sample their inputs after the ungated registers have already changed"
