@@ -16,12 +16,14 @@ module chunk_allocator #(
 
   output logic                  alloc_pending,
   output logic [4:0]            alloc_pending_meshlet,
+  output logic                  alloc_pending_open,
   input  logic                  close_pending,
 
+  input  logic                  write_lookup_load,
   input  logic [4:0]            write_lookup_meshlet,
   output logic                  write_lookup_open,
-  output logic                  write_lookup_pending,
-  output logic [5:0]            write_lookup_vertices,
+  output logic [7:0]            write_lookup_full_quads,
+  output logic [2:0]            write_lookup_tail_lanes,
   output logic [LIST_BITS-1:0]  write_lookup_chunks,
 
   input  logic [4:0]            prim_lookup_meshlet,
@@ -48,6 +50,9 @@ module chunk_allocator #(
   logic [31:0]          meshlet_open;
   logic [5:0]           meshlet_vertices [32];
   logic [LIST_BITS-1:0] meshlet_chunks [32];
+  logic [7:0]           meshlet_full_quads [32];
+  logic [2:0]           meshlet_tail_lanes [32];
+  logic [31:0]          write_lookup_select;
 
   logic                  pending_valid;
   logic [4:0]            pending_meshlet;
@@ -94,11 +99,36 @@ module chunk_allocator #(
     return {found[CHUNK_BITS][0], index[CHUNK_BITS][0]};
   endfunction
 
-  // lookups
-  assign write_lookup_open     = meshlet_open[write_lookup_meshlet];
-  assign write_lookup_pending  = pending_valid && pending_meshlet == write_lookup_meshlet;
-  assign write_lookup_vertices = meshlet_vertices[write_lookup_meshlet];
-  assign write_lookup_chunks   = meshlet_chunks[write_lookup_meshlet];
+  // write lookup
+  // The ingress loads the select with the first beat of each group. The
+  // write side takes the vertex count as quads of lanes wholly inside it and
+  // the lanes inside the partial quad, so the ingress needs one gate per lane
+  // for its range check.
+  logic lookup_clock;
+
+  clock_gate u_lookup_clock_gate (
+    .clock       (clk),
+    .enable      (write_lookup_load),
+    .test_enable (scan_en),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock) begin
+    write_lookup_select <= 32'd1 << write_lookup_meshlet;
+  end
+
+  always_comb begin
+    write_lookup_open       = 1'b0;
+    write_lookup_full_quads = '0;
+    write_lookup_tail_lanes = '0;
+    write_lookup_chunks     = '0;
+    for (int m = 0; m < 32; m++) begin
+      write_lookup_open       = write_lookup_open | (write_lookup_select[m] & meshlet_open[m]);
+      write_lookup_full_quads = write_lookup_full_quads | ({8{write_lookup_select[m]}} & meshlet_full_quads[m]);
+      write_lookup_tail_lanes = write_lookup_tail_lanes | ({3{write_lookup_select[m]}} & meshlet_tail_lanes[m]);
+      write_lookup_chunks     = write_lookup_chunks | ({LIST_BITS{write_lookup_select[m]}} & meshlet_chunks[m]);
+    end
+  end
 
   assign prim_lookup_open      = meshlet_open[prim_lookup_meshlet];
   assign prim_lookup_vertices  = meshlet_vertices[prim_lookup_meshlet];
@@ -106,6 +136,7 @@ module chunk_allocator #(
 
   assign alloc_pending         = pending_valid;
   assign alloc_pending_meshlet = pending_meshlet;
+  assign alloc_pending_open    = index_busy;
   assign chunk_allocated       = ~free_map;
 
   // allocation register
@@ -185,7 +216,10 @@ module chunk_allocator #(
   // in one cycle with the vertex count.
   always_comb begin
     granted_chunks_next = granted_chunks;
-    granted_chunks_next[CHUNK_BITS*int'(grant_index) +: CHUNK_BITS] = grant_chunk;
+    for (int j = 0; j < MESHLET_CHUNKS; j++) begin
+      if (grant_index == INDEX_BITS'(j))
+        granted_chunks_next[CHUNK_BITS*j +: CHUNK_BITS] = grant_chunk;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -213,6 +247,22 @@ module chunk_allocator #(
 
     assign meshlet_vertices[m] = vertices_q;
     assign meshlet_chunks[m]   = chunks_q;
+
+    // The range decode of each entry is kept as its own net, ahead of the
+    // write select, because synthesis would otherwise share one decoder
+    // behind the select and lengthen the path to the lane masks.
+    (* keep *) logic [7:0] full_quads;
+    (* keep *) logic [2:0] tail_lanes;
+
+    always_comb begin
+      for (int k = 0; k < 8; k++)
+        full_quads[k] = vertices_q[5:2] > 4'(k);
+      for (int b = 0; b < 3; b++)
+        tail_lanes[b] = vertices_q[1:0] > 2'(b);
+    end
+
+    assign meshlet_full_quads[m] = full_quads;
+    assign meshlet_tail_lanes[m] = tail_lanes;
   end
 
   // ready and free count

@@ -140,8 +140,10 @@ module fetch_pipeline #(
     end
   end
 
+  // The lookup register is loaded whenever the port is ready, because F1 reads
+  // it only with lookup_valid. This keeps fetch_valid off its enables.
   always_ff @(posedge clk) begin
-    if (fetch_lookup_valid || reread_issue) begin
+    if (fetch_ready || reread_issue) begin
       lookup_prim <= fetch_ready ? fetch_prim : reread_lookup_prim;
       lookup_attr <= fetch_attr;
     end

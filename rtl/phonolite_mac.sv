@@ -89,14 +89,17 @@ module phonolite_mac #(
   logic [15:0]                  bank_bist_fail;
 
   // lifecycle
+  logic                         write_lookup_load;
   logic [4:0]                   write_lookup_meshlet;
   logic                         write_lookup_open;
-  logic                         write_lookup_pending;
-  logic [5:0]                   write_lookup_vertices;
+  logic [7:0]                   write_lookup_full_quads;
+  logic [2:0]                   write_lookup_tail_lanes;
   logic [LIST_BITS-1:0]         write_lookup_chunks;
   logic                         alloc_pending;
   logic [4:0]                   alloc_pending_meshlet;
+  logic                         alloc_pending_open;
   logic [2:0]                   write_groups_outstanding;
+  logic                         write_groups_idle;
   logic                         write_group_drained;
   logic [4:0]                   prim_lookup_meshlet;
   logic                         prim_lookup_open;
@@ -130,7 +133,7 @@ module phonolite_mac #(
   logic                         release_lookup_grant;
   logic [27:0]                  release_lookup_entry;
   logic [RELEASE_PENDING-1:0]   release_pending_valid;
-  logic [10*RELEASE_PENDING-1:0] release_pending_prim;
+  logic [10*RELEASE_PENDING-1:0] release_pending_prim_next;
   logic [3:0]                   release_entry_valid;
   logic [3:0]                   release_entry_waiting;
   logic [39:0]                  release_entry_prim;
@@ -208,14 +211,16 @@ module phonolite_mac #(
     .bank_write_row          (bank_write_row),
     .bank_write_data         (bank_write_data),
     .bank_write_credit       (bank_write_credit),
+    .write_lookup_load       (write_lookup_load),
     .write_lookup_meshlet    (write_lookup_meshlet),
     .write_lookup_open       (write_lookup_open),
-    .write_lookup_pending    (write_lookup_pending),
-    .write_lookup_vertices   (write_lookup_vertices),
+    .write_lookup_full_quads (write_lookup_full_quads),
+    .write_lookup_tail_lanes (write_lookup_tail_lanes),
     .write_lookup_chunks     (write_lookup_chunks),
     .alloc_pending           (alloc_pending),
     .alloc_pending_meshlet   (alloc_pending_meshlet),
     .write_groups_outstanding(write_groups_outstanding),
+    .write_groups_idle       (write_groups_idle),
     .write_group_drained     (write_group_drained),
     .error_set               (ingress_error)
   );
@@ -223,74 +228,78 @@ module phonolite_mac #(
   chunk_allocator #(
     .NUM_CHUNKS(NUM_CHUNKS)
   ) u_chunk_allocator (
-    .clk                  (clk),
-    .rst_n                (core_reset_n),
-    .scan_en              (scan_en),
-    .core_ready           (core_ready),
-    .alloc_valid          (alloc_valid),
-    .alloc_ready          (alloc_ready),
-    .alloc_meshlet        (alloc_meshlet),
-    .alloc_vertices       (alloc_vertices),
-    .alloc_pending        (alloc_pending),
-    .alloc_pending_meshlet(alloc_pending_meshlet),
-    .close_pending        (close_pending),
-    .write_lookup_meshlet (write_lookup_meshlet),
-    .write_lookup_open    (write_lookup_open),
-    .write_lookup_pending (write_lookup_pending),
-    .write_lookup_vertices(write_lookup_vertices),
-    .write_lookup_chunks  (write_lookup_chunks),
-    .prim_lookup_meshlet  (prim_lookup_meshlet),
-    .prim_lookup_open     (prim_lookup_open),
-    .prim_lookup_vertices (prim_lookup_vertices),
-    .prim_lookup_chunks   (prim_lookup_chunks),
-    .close_valid          (close_valid),
-    .close_meshlet        (close_meshlet),
-    .chunk_allocated      (chunk_allocated),
-    .chunk_free           (chunk_free),
-    .free_chunk_count     (free_chunk_count),
-    .error_set            (allocator_error)
+    .clk                    (clk),
+    .rst_n                  (core_reset_n),
+    .scan_en                (scan_en),
+    .core_ready             (core_ready),
+    .alloc_valid            (alloc_valid),
+    .alloc_ready            (alloc_ready),
+    .alloc_meshlet          (alloc_meshlet),
+    .alloc_vertices         (alloc_vertices),
+    .alloc_pending          (alloc_pending),
+    .alloc_pending_meshlet  (alloc_pending_meshlet),
+    .alloc_pending_open     (alloc_pending_open),
+    .close_pending          (close_pending),
+    .write_lookup_load      (write_lookup_load),
+    .write_lookup_meshlet   (write_lookup_meshlet),
+    .write_lookup_open      (write_lookup_open),
+    .write_lookup_full_quads(write_lookup_full_quads),
+    .write_lookup_tail_lanes(write_lookup_tail_lanes),
+    .write_lookup_chunks    (write_lookup_chunks),
+    .prim_lookup_meshlet    (prim_lookup_meshlet),
+    .prim_lookup_open       (prim_lookup_open),
+    .prim_lookup_vertices   (prim_lookup_vertices),
+    .prim_lookup_chunks     (prim_lookup_chunks),
+    .close_valid            (close_valid),
+    .close_meshlet          (close_meshlet),
+    .chunk_allocated        (chunk_allocated),
+    .chunk_free             (chunk_free),
+    .free_chunk_count       (free_chunk_count),
+    .error_set              (allocator_error)
   );
 
   primitive_queue #(
     .NUM_CHUNKS     (NUM_CHUNKS),
     .RELEASE_PENDING(RELEASE_PENDING)
   ) u_primitive_queue (
-    .clk                     (clk),
-    .rst_n                   (core_reset_n),
-    .scan_en                 (scan_en),
-    .core_ready              (core_ready),
-    .prim_valid              (prim_valid),
-    .prim_ready              (prim_ready),
-    .prim_close              (prim_close),
-    .prim_id                 (prim_id),
-    .prim_meshlet            (prim_meshlet),
-    .prim_vertex_0           (prim_vertex_0),
-    .prim_vertex_1           (prim_vertex_1),
-    .prim_vertex_2           (prim_vertex_2),
-    .write_groups_outstanding(write_groups_outstanding),
-    .write_group_drained     (write_group_drained),
-    .prim_lookup_meshlet     (prim_lookup_meshlet),
-    .prim_lookup_open        (prim_lookup_open),
-    .prim_lookup_vertices    (prim_lookup_vertices),
-    .prim_lookup_chunks      (prim_lookup_chunks),
-    .alloc_pending           (alloc_pending),
-    .alloc_pending_meshlet   (alloc_pending_meshlet),
-    .close_pending           (close_pending),
-    .close_valid             (close_valid),
-    .close_meshlet           (close_meshlet),
-    .close_chunks            (close_chunks),
-    .close_vertices          (close_vertices),
-    .insert_valid            (insert_valid),
-    .insert_prim             (insert_prim),
-    .insert_slots            (insert_slots),
-    .insert_ready            (insert_ready),
-    .increment_valid         (increment_valid),
-    .queue_entry_valid       (queue_entry_valid),
-    .queue_entry_prim        (queue_entry_prim),
-    .queue_dequeue           (queue_dequeue),
-    .release_pending_valid   (release_pending_valid),
-    .release_pending_prim    (release_pending_prim),
-    .error_set               (queue_error)
+    .clk                      (clk),
+    .rst_n                    (core_reset_n),
+    .scan_en                  (scan_en),
+    .core_ready               (core_ready),
+    .prim_valid               (prim_valid),
+    .prim_ready               (prim_ready),
+    .prim_close               (prim_close),
+    .prim_id                  (prim_id),
+    .prim_meshlet             (prim_meshlet),
+    .prim_vertex_0            (prim_vertex_0),
+    .prim_vertex_1            (prim_vertex_1),
+    .prim_vertex_2            (prim_vertex_2),
+    .write_groups_outstanding (write_groups_outstanding),
+    .write_groups_idle        (write_groups_idle),
+    .write_group_drained      (write_group_drained),
+    .prim_lookup_meshlet      (prim_lookup_meshlet),
+    .prim_lookup_open         (prim_lookup_open),
+    .prim_lookup_vertices     (prim_lookup_vertices),
+    .prim_lookup_chunks       (prim_lookup_chunks),
+    .alloc_pending            (alloc_pending),
+    .alloc_pending_meshlet    (alloc_pending_meshlet),
+    .alloc_pending_open       (alloc_pending_open),
+    .close_pending            (close_pending),
+    .close_valid              (close_valid),
+    .close_meshlet            (close_meshlet),
+    .close_chunks             (close_chunks),
+    .close_vertices           (close_vertices),
+    .insert_valid             (insert_valid),
+    .insert_prim              (insert_prim),
+    .insert_slots             (insert_slots),
+    .insert_ready             (insert_ready),
+    .increment_valid          (increment_valid),
+    .queue_entry_valid        (queue_entry_valid),
+    .queue_entry_prim         (queue_entry_prim),
+    .queue_dequeue            (queue_dequeue),
+    .release_pending_valid    (release_pending_valid),
+    .release_pending_prim_next(release_pending_prim_next),
+    .error_set                (queue_error)
   );
 
   reference_counter #(
@@ -342,27 +351,27 @@ module phonolite_mac #(
   );
 
   release_queue u_release_queue (
-    .clk                   (clk),
-    .rst_n                 (core_reset_n),
-    .core_ready            (core_ready),
-    .release_valid         (release_valid),
-    .release_ready         (release_ready),
-    .release_prim          (release_prim),
-    .queue_entry_valid     (queue_entry_valid),
-    .queue_entry_prim      (queue_entry_prim),
-    .queue_dequeue         (queue_dequeue),
-    .release_lookup_request(release_lookup_request),
-    .release_lookup_prim   (release_lookup_prim),
-    .release_lookup_grant  (release_lookup_grant),
-    .release_lookup_entry  (release_lookup_entry),
-    .release_pending_valid (release_pending_valid),
-    .release_pending_prim  (release_pending_prim),
-    .release_entry_valid   (release_entry_valid),
-    .release_entry_waiting (release_entry_waiting),
-    .release_entry_prim    (release_entry_prim),
-    .release_slots_valid   (release_slots_valid),
-    .release_slots         (release_slots),
-    .release_not_live      (release_not_live)
+    .clk                      (clk),
+    .rst_n                    (core_reset_n),
+    .core_ready               (core_ready),
+    .release_valid            (release_valid),
+    .release_ready            (release_ready),
+    .release_prim             (release_prim),
+    .queue_entry_valid        (queue_entry_valid),
+    .queue_entry_prim         (queue_entry_prim),
+    .queue_dequeue            (queue_dequeue),
+    .release_lookup_request   (release_lookup_request),
+    .release_lookup_prim      (release_lookup_prim),
+    .release_lookup_grant     (release_lookup_grant),
+    .release_lookup_entry     (release_lookup_entry),
+    .release_pending_valid    (release_pending_valid),
+    .release_pending_prim_next(release_pending_prim_next),
+    .release_entry_valid      (release_entry_valid),
+    .release_entry_waiting    (release_entry_waiting),
+    .release_entry_prim       (release_entry_prim),
+    .release_slots_valid      (release_slots_valid),
+    .release_slots            (release_slots),
+    .release_not_live         (release_not_live)
   );
 
   fetch_pipeline #(

@@ -20,6 +20,7 @@ module primitive_queue #(
   input  logic [4:0]                   prim_vertex_2,
 
   input  logic [2:0]                   write_groups_outstanding,
+  input  logic                         write_groups_idle,
   input  logic                         write_group_drained,
 
   output logic [4:0]                   prim_lookup_meshlet,
@@ -29,6 +30,7 @@ module primitive_queue #(
 
   input  logic                         alloc_pending,
   input  logic [4:0]                   alloc_pending_meshlet,
+  input  logic                         alloc_pending_open,
   output logic                         close_pending,
 
   output logic                         close_valid,
@@ -47,7 +49,7 @@ module primitive_queue #(
   output logic [15:0]                  queue_dequeue,
 
   input  logic [RELEASE_PENDING-1:0]   release_pending_valid,
-  input  logic [10*RELEASE_PENDING-1:0] release_pending_prim,
+  input  logic [10*RELEASE_PENDING-1:0] release_pending_prim_next,
 
   output logic [8:0]                   error_set
 );
@@ -56,6 +58,7 @@ module primitive_queue #(
 
   // port register
   logic        port_valid;
+  logic [15:0] port_slot;
   logic        port_close;
   logic [9:0]  port_id;
   logic [4:0]  port_meshlet;
@@ -101,6 +104,12 @@ module primitive_queue #(
   logic        head_advance;
   logic        insert_drained;
   logic        release_match;
+  logic [15:0] wait_clear;
+  logic        drained_at_head;
+  logic        drained_at_insert;
+  logic [RELEASE_PENDING-1:0] release_id_match;
+  logic [RELEASE_PENDING-1:0] match_at_head;
+  logic [RELEASE_PENDING-1:0] match_at_insert;
   logic        insert_done;
   logic        prim_missing;
   logic        prim_bad_vertex;
@@ -111,11 +120,17 @@ module primitive_queue #(
 
   assign accept = prim_valid && prim_ready;
 
+  // The port valid bit is also kept decoded with the slot that the port
+  // register will take, because it fans out to every entry and to the fetch
+  // side view of the queue.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       port_valid <= 1'b0;
-    else
+      port_slot  <= '0;
+    end else begin
       port_valid <= accept;
+      port_slot  <= accept ? 16'd1 << (write_pointer + 4'(port_valid)) : 16'd0;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -131,7 +146,7 @@ module primitive_queue #(
 
     clock_gate u_entry_clock_gate (
       .clock       (clk),
-      .enable      (port_valid && write_pointer == 4'(s)),
+      .enable      (port_slot[s]),
       .test_enable (scan_en),
       .gated_clock (entry_clock)
     );
@@ -158,7 +173,7 @@ module primitive_queue #(
     for (int s = 0; s < 16; s++) begin
       if (!rst_n)
         entry_valid[s] <= 1'b0;
-      else if (port_valid && write_pointer == 4'(s))
+      else if (port_slot[s])
         entry_valid[s] <= 1'b1;
       else if (queue_dequeue[s])
         entry_valid[s] <= 1'b0;
@@ -172,7 +187,7 @@ module primitive_queue #(
     for (int s = 0; s < 16; s++) begin
       if (!rst_n)
         entry_wait[s] <= '0;
-      else if (port_valid && write_pointer == 4'(s))
+      else if (port_slot[s])
         entry_wait[s] <= write_groups_outstanding;
       else if (write_group_drained && entry_wait[s] != 3'd0)
         entry_wait[s] <= entry_wait[s] - 3'd1;
@@ -211,7 +226,7 @@ module primitive_queue #(
 
   // head lookup and slot translation
   assign prim_lookup_meshlet = head_meshlet;
-  assign head_awaited        = !prim_lookup_open && alloc_pending && alloc_pending_meshlet == head_meshlet;
+  assign head_awaited        = alloc_pending && !alloc_pending_open && alloc_pending_meshlet == head_meshlet;
   assign head_vertex[0]      = head_vertices[4:0];
   assign head_vertex[1]      = head_vertices[9:5];
   assign head_vertex[2]      = head_vertices[14:10];
@@ -234,6 +249,8 @@ module primitive_queue #(
                         !(close_valid && close_meshlet == head_meshlet);
 
   // insert load
+  // The insert register takes the head whenever it is free, valid or not,
+  // which keeps head_advance off its enables.
   always_ff @(posedge clk) begin
     if (!rst_n)
       insert_entry_valid <= 1'b0;
@@ -242,7 +259,7 @@ module primitive_queue #(
   end
 
   always_ff @(posedge clk) begin
-    if (head_advance) begin
+    if (insert_free) begin
       insert_entry    <= head_pointer;
       insert_close    <= head_close;
       insert_prim     <= head_id;
@@ -255,16 +272,41 @@ module primitive_queue #(
     end
   end
 
+  // insert conditions
+  // The drain check and the ID compare against pending releases are worked
+  // out for the next content of the insert register and kept in flops, which
+  // takes them off the path to the table ports.
   always_comb begin
-    release_match = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      wait_clear[s] = write_group_drained ? entry_wait[s] <= 3'd1 : entry_wait[s] == 3'd0;
+    end
+    drained_at_head   = port_slot[head_pointer] ? write_groups_idle : wait_clear[head_pointer];
+    drained_at_insert = port_slot[insert_entry] ? write_groups_idle : wait_clear[insert_entry];
     for (int r = 0; r < RELEASE_PENDING; r++) begin
-      if (release_pending_valid[r] && release_pending_prim[10*r +: 10] == insert_prim)
-        release_match = 1'b1;
+      match_at_head[r]   = release_pending_prim_next[10*r +: 10] == head_id;
+      match_at_insert[r] = release_pending_prim_next[10*r +: 10] == insert_prim;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      insert_drained <= 1'b1;
+    else if (insert_free)
+      insert_drained <= drained_at_head;
+    else
+      insert_drained <= drained_at_insert;
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_free)
+      release_id_match <= match_at_head;
+    else
+      release_id_match <= match_at_insert;
+  end
+
+  assign release_match = (release_pending_valid & release_id_match) != '0;
+
   // insert decision
-  assign insert_drained  = entry_wait[insert_entry] == 3'd0;
   assign insert_valid    = insert_entry_valid && insert_drained && !insert_close && insert_open &&
                            insert_fit && !release_match;
   assign insert_done     = insert_valid && insert_ready;
@@ -312,7 +354,7 @@ module primitive_queue #(
   // accepted in the next cycle already sees the primitive as queued.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      if (port_valid && write_pointer == 4'(s)) begin
+      if (port_slot[s]) begin
         queue_entry_valid[s]         = !port_close;
         queue_entry_prim[10*s +: 10] = port_id;
       end else begin

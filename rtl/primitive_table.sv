@@ -44,6 +44,8 @@ module primitive_table (
   logic             release_candidate;
   logic [3:0]       release_read;
 
+  logic [3:0]       queued_enable;
+  logic [3:0][6:0]  queued_address;
   logic [3:0]       read_enable;
   logic [3:0][6:0]  read_address;
   logic [3:0][63:0] read_data;
@@ -113,25 +115,39 @@ module primitive_table (
     end
   end
 
-  // macro pins
+  // read pins
+  // The port fetch is applied after the memory test multiplexer, because it
+  // comes straight from the south inputs. It never reads in test mode, where
+  // fetch_ready stays low.
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       if (bist_mode) begin
-        read_enable[m]   = table_bist_read_enable;
-        read_address[m]  = table_bist_read_address;
+        queued_enable[m]  = table_bist_read_enable;
+        queued_address[m] = table_bist_read_address;
+      end else begin
+        queued_enable[m]  = reread_read[m] || release_read[m];
+        queued_address[m] = reread_read[m] ? reread_lookup_prim[9:3] : release_lookup_prim[9:3];
+      end
+      read_enable[m]  = fetch_read[m] || queued_enable[m];
+      read_address[m] = fetch_read[m] ? fetch_lookup_prim[9:3] : queued_address[m];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && bist_mode) begin
+      assert (!fetch_lookup_valid);
+    end
+  end
+
+  // write pins
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      if (bist_mode) begin
         write_enable[m]  = table_bist_write_enable;
         write_address[m] = table_bist_write_address;
         write_mask[m]    = {64{1'b1}};
         write_data[m]    = table_bist_write_data;
       end else begin
-        read_enable[m] = fetch_read[m] || reread_read[m] || release_read[m];
-        if (fetch_read[m]) begin
-          read_address[m] = fetch_lookup_prim[9:3];
-        end else if (reread_read[m]) begin
-          read_address[m] = reread_lookup_prim[9:3];
-        end else begin
-          read_address[m] = release_lookup_prim[9:3];
-        end
         if (!table_init_done) begin
           write_enable[m]  = 1'b1;
           write_address[m] = init_row;
@@ -199,11 +215,13 @@ module primitive_table (
   assign table_bist_read_data = read_data;
 
   // entry select, one cycle after the read
+  // It is loaded in every cycle, which keeps fetch_valid off its enables. The
+  // fetch side reads the entry only in the cycle after a lookup.
   always_ff @(posedge clk) begin
-    if (fetch_lookup_valid) begin
-      fetch_select <= 8'd1 << fetch_lookup_prim[2:0];
-    end else if (reread_lookup_valid) begin
+    if (reread_lookup_valid) begin
       fetch_select <= 8'd1 << reread_lookup_prim[2:0];
+    end else begin
+      fetch_select <= 8'd1 << fetch_lookup_prim[2:0];
     end
   end
 

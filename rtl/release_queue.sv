@@ -17,7 +17,7 @@ module release_queue (
   input  logic [27:0]   release_lookup_entry,
 
   output logic [3:0]    release_pending_valid,
-  output logic [39:0]   release_pending_prim,
+  output logic [39:0]   release_pending_prim_next,
   output logic [3:0]    release_entry_valid,
   output logic [3:0]    release_entry_waiting,
   output logic [39:0]   release_entry_prim,
@@ -32,8 +32,11 @@ module release_queue (
   logic [15:0]       arrival_wait;
 
   logic [3:0]        entry_valid;
+  logic [3:0]        entry_ready;
   logic [9:0]        entry_prim [4];
   logic [15:0]       entry_wait [4];
+  logic [15:0]       wait_next [4];
+  logic [3:0]        valid_next;
   logic [1:0]        head;
   logic [1:0]        tail;
 
@@ -82,24 +85,40 @@ module release_queue (
     end
   end
 
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      if (arrival_valid && tail == 2'(e)) begin
+        valid_next[e] = 1'b1;
+        wait_next[e]  = arrival_wait;
+      end else begin
+        valid_next[e] = entry_valid[e] && !(pop && head == 2'(e));
+        wait_next[e]  = entry_wait[e] & ~queue_dequeue;
+      end
+    end
+  end
+
+  // The ready flag of an entry marks an empty wait set. It is kept in a flop
+  // because the table read request and the insert decision hang on it, and
+  // it leaves out the table read at the edge, which depends on the south
+  // fetch inputs. The valid bit is applied where the flag is used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head          <= 2'd0;
       tail          <= 2'd0;
       entry_valid   <= 4'd0;
+      entry_ready   <= 4'd0;
       release_ready <= 1'b0;
       for (int e = 0; e < 4; e++) begin
         entry_wait[e] <= 16'd0;
       end
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (arrival_valid && tail == 2'(e)) begin
-          entry_valid[e] <= 1'b1;
-          entry_wait[e]  <= arrival_wait;
-        end else begin
-          entry_valid[e] <= entry_valid[e] && !(pop && head == 2'(e));
-          entry_wait[e]  <= entry_wait[e] & ~queue_dequeue;
-        end
+        entry_valid[e] <= valid_next[e];
+        if (arrival_valid && tail == 2'(e))
+          entry_ready[e] <= arrival_wait == 16'd0;
+        else
+          entry_ready[e] <= entry_valid[e] && wait_next[e] == 16'd0;
+        entry_wait[e]  <= wait_next[e];
       end
       head          <= head + 2'(pop);
       tail          <= tail + 2'(arrival_valid);
@@ -115,15 +134,20 @@ module release_queue (
     end
   end
 
-  assign release_lookup_request = entry_valid[head] && entry_wait[head] == 16'd0;
+  assign release_lookup_request = entry_valid[head] && entry_ready[head];
   assign release_lookup_prim    = entry_prim[head];
 
   // A release still waiting for its own queued primitive is left out, because
   // that primitive would otherwise wait for this release before its insert.
+  // The IDs are shown as they will be after the edge, so the primitive queue
+  // can compare them ahead.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      release_pending_valid[e]         = entry_valid[e] && entry_wait[e] == 16'd0;
-      release_pending_prim[10*e +: 10] = entry_prim[e];
+      release_pending_valid[e] = entry_valid[e] && entry_ready[e];
+      if (arrival_valid && tail == 2'(e))
+        release_pending_prim_next[10*e +: 10] = arrival_prim;
+      else
+        release_pending_prim_next[10*e +: 10] = entry_prim[e];
     end
   end
 

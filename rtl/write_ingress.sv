@@ -25,15 +25,17 @@ module write_ingress #(
   output logic [1023:0]        bank_write_data,
   input  logic [3:0]           bank_write_credit,
 
+  output logic                 write_lookup_load,
   output logic [4:0]           write_lookup_meshlet,
   input  logic                 write_lookup_open,
-  input  logic                 write_lookup_pending,
-  input  logic [5:0]           write_lookup_vertices,
+  input  logic [7:0]           write_lookup_full_quads,
+  input  logic [2:0]           write_lookup_tail_lanes,
   input  logic [LIST_BITS-1:0] write_lookup_chunks,
   input  logic                 alloc_pending,
   input  logic [4:0]           alloc_pending_meshlet,
 
   output logic [2:0]           write_groups_outstanding,
+  output logic                 write_groups_idle,
   output logic                 write_group_drained,
 
   output logic [8:0]           error_set
@@ -56,18 +58,23 @@ module write_ingress #(
   logic [4:0]    group_meshlet;
   logic [2:0]    group_attr;
   logic          group_blocked;
+  logic          group_started;
   logic [2:0]    outstanding [4];
+  logic          lane_check;
+  logic [7:0]    lane_excess;
 
   logic          accept;
-  logic          awaited_meshlet;
   logic          group_start;
   logic          group_first;
+  logic          lookup_pending;
   logic          beat_held;
   logic          beat_sent;
   logic          beat_blocked;
   logic          beat_in_order;
-  logic [2:0]    beat_attr_used;
+  logic [7:0]    previous_quad_full;
+  logic [3:0]    tail_lane;
   logic [31:0]   lane_in_range;
+  logic [31:0]   lane_beyond;
   logic [31:0]   lane_enable;
   logic [8:0]    lane_slot [32];
 
@@ -77,6 +84,12 @@ module write_ingress #(
   logic          credit_each_bank;
   logic [1:0]    position_after_accept;
 
+  // The ready terms are kept as nets of their own, so that synthesis leaves
+  // the late north inputs at the end of the ready logic.
+  (* keep *) logic awaited_meshlet;
+  (* keep *) logic ready_after_idle;
+  (* keep *) logic ready_after_beat;
+
   assign accept          = write_valid && write_ready;
   assign group_start     = accept && next_position == 2'd0;
   assign awaited_meshlet = alloc_pending && alloc_pending_meshlet == write_meshlet;
@@ -84,7 +97,9 @@ module write_ingress #(
   // beat capture
   // Only the valid bit depends on write_valid, which keeps the north inputs
   // one gate from their flops. The payload is loaded in every cycle in which
-  // the register is not holding a beat.
+  // the register is not holding a beat. A beat may be held only if an
+  // allocation was waiting when it was accepted, and the meshlet is compared
+  // later against that same allocation.
   logic beat_clock;
 
   clock_gate u_beat_clock_gate (
@@ -102,13 +117,34 @@ module write_ingress #(
   end
 
   always_ff @(posedge beat_clock) begin
-    beat_position <= next_position;
-    beat_may_hold <= awaited_meshlet;
+    beat_position   <= next_position;
+    beat_may_hold <= alloc_pending;
     beat_meshlet  <= write_meshlet;
     beat_attr     <= write_attr;
     beat_comp     <= write_comp;
     beat_mask     <= write_lane_mask;
     beat_data     <= write_data;
+  end
+
+  // group register
+  // The meshlet and attribute of a group are taken with its first beat, and
+  // the meshlet table takes its own one-hot select at the same edge. Later
+  // beats of the group keep them.
+  logic group_clock;
+
+  assign write_lookup_load    = !beat_held && next_position == 2'd0;
+  assign write_lookup_meshlet = write_meshlet;
+
+  clock_gate u_group_clock_gate (
+    .clock       (clk),
+    .enable      (write_lookup_load),
+    .test_enable (scan_en),
+    .gated_clock (group_clock)
+  );
+
+  always_ff @(posedge group_clock) begin
+    group_meshlet <= write_meshlet;
+    group_attr    <= write_attr;
   end
 
   always_ff @(posedge clk) begin
@@ -119,27 +155,30 @@ module write_ingress #(
   end
 
   // group framing
-  assign group_first          = beat_position == 2'd0;
-  assign write_lookup_meshlet = group_first ? beat_meshlet : group_meshlet;
-  assign beat_attr_used       = group_first ? beat_attr : group_attr;
-  assign beat_held            = beat_valid && group_first && beat_may_hold && write_lookup_pending;
-  assign beat_sent            = beat_valid && !beat_held;
-  assign beat_blocked         = group_first ? !write_lookup_open : group_blocked;
-  assign beat_in_order        = beat_comp == beat_position &&
-                                (group_first || (beat_meshlet == group_meshlet && beat_attr == group_attr));
+  assign group_first    = beat_position == 2'd0;
+  assign lookup_pending = alloc_pending && alloc_pending_meshlet == group_meshlet;
+  assign beat_held      = beat_valid && group_first && beat_may_hold && lookup_pending;
+  assign beat_sent      = beat_valid && !beat_held;
+  assign beat_blocked   = group_first ? !write_lookup_open : group_blocked;
+  assign beat_in_order  = beat_comp == beat_position &&
+                          (group_first || (beat_meshlet == group_meshlet && beat_attr == group_attr));
 
   always_ff @(posedge clk) begin
     if (beat_sent && group_first) begin
-      group_meshlet <= beat_meshlet;
-      group_attr    <= beat_attr;
       group_blocked <= beat_blocked;
     end
   end
 
   // lane mapping
+  // Lane 4k+b is below the vertex count when quad k is full, or when quad k-1
+  // is full and b is below the count's low two bits.
+  assign previous_quad_full = {write_lookup_full_quads[6:0], 1'b1};
+  assign tail_lane          = {1'b0, write_lookup_tail_lanes};
+
   always_comb begin
     for (int v = 0; v < 32; v++) begin
-      lane_in_range[v] = 6'(v) < write_lookup_vertices;
+      lane_in_range[v] = write_lookup_full_quads[v / 4] || (previous_quad_full[v / 4] && tail_lane[v % 4]);
+      lane_beyond[v]   = beat_mask[v] && !lane_in_range[v];
       lane_slot[v]     = {write_lookup_chunks[CHUNK_BITS*(v >> SIZE_BITS) +: CHUNK_BITS],
                           SIZE_BITS'(v)};
       lane_enable[v]   = beat_mask[v] && lane_in_range[v] && beat_in_order && !beat_blocked;
@@ -148,7 +187,7 @@ module write_ingress #(
 
   assign bank_write_valid = beat_sent;
   assign bank_write_comp  = beat_position;
-  assign bank_write_attr  = beat_attr_used;
+  assign bank_write_attr  = group_attr;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -162,7 +201,10 @@ module write_ingress #(
 
   // credits
   // A bank has a group outstanding from the first beat's acceptance until its
-  // credit returns. Four are allowed, one for each group buffer.
+  // credit returns. Four are allowed, one for each group buffer. The counts
+  // take a new group one edge after its first beat, to keep write_valid out
+  // of them, and write_groups_outstanding adds it back in that cycle. Ready
+  // needs no such term, because it checks the credits only for a first beat.
   always_comb begin
     outstanding_max       = '0;
     outstanding_after_max = '0;
@@ -176,18 +218,27 @@ module write_ingress #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n)
+      group_started <= 1'b0;
+    else
+      group_started <= group_start;
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       if (!rst_n)
         outstanding[b] <= '0;
       else
-        outstanding[b] <= outstanding_after_credit[b] + 3'(group_start);
+        outstanding[b] <= outstanding_after_credit[b] + 3'(group_started);
     end
   end
 
   // The drain pulse is registered and reaches the queue one edge after its
   // credit, when the count already leaves that group out. An entry written at
   // that edge takes the count and is not stepped down by the pulse.
-  assign write_groups_outstanding = outstanding_max;
+  assign write_groups_outstanding = outstanding_max + 3'(group_started);
+  assign write_groups_idle        = outstanding[0] == 3'd0 && outstanding[1] == 3'd0 &&
+                                    outstanding[2] == 3'd0 && outstanding[3] == 3'd0 && !group_started;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -200,18 +251,25 @@ module write_ingress #(
   // Ready drops for one cycle after the first beat of a group whose meshlet
   // has an allocation pending, so a beat that must wait for its grant is
   // found before another beat can arrive behind it.
-  assign credit_each_bank      = outstanding_after_max != 3'd4;
+  always_comb begin
+    credit_each_bank = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (outstanding_after_credit[b] == 3'd4)
+        credit_each_bank = 1'b0;
+    end
+  end
+
   assign position_after_accept = next_position + 2'd1;
+  assign ready_after_idle      = core_ready && !beat_held && (next_position != 2'd0 || credit_each_bank);
+  assign ready_after_beat      = core_ready && !beat_held && (position_after_accept != 2'd0 || credit_each_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       write_ready <= 1'b0;
     else if (accept)
-      write_ready <= core_ready && !beat_held && !(group_start && awaited_meshlet) &&
-                     (position_after_accept != 2'd0 || credit_each_bank);
+      write_ready <= ready_after_beat && !(next_position == 2'd0 && awaited_meshlet);
     else
-      write_ready <= core_ready && !beat_held &&
-                     (next_position != 2'd0 || credit_each_bank);
+      write_ready <= ready_after_idle;
   end
 
   // errors
@@ -222,9 +280,23 @@ module write_ingress #(
       error_set    <= '0;
       error_set[0] <= beat_sent && !beat_in_order;
       error_set[1] <= beat_sent && group_first && beat_blocked;
-      error_set[2] <= beat_sent && beat_in_order && !beat_blocked &&
-                      (beat_mask & ~lane_in_range) != 32'd0;
+      error_set[2] <= lane_check && lane_excess != 8'd0;
     end
+  end
+
+  // The lane check is registered by quad before it is combined, because the
+  // range arrives late from the meshlet table. WRITE_LANE is therefore set
+  // one cycle after the other write errors.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_check <= 1'b0;
+    else
+      lane_check <= beat_sent && beat_in_order && !beat_blocked;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      lane_excess[k] <= lane_beyond[4*k +: 4] != 4'd0;
   end
 
 endmodule
