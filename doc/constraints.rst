@@ -10,6 +10,9 @@ delays count from the mean arrival of the built tree. Timing views must be
 written from ``views.sdc``. It holds no mode pin, so the view keeps the
 functional, memory test and scan arcs, and it sets no driver on the clock
 pins, because ``write_timing_model`` would add that cell's delay to every arc.
+Each view is written from the routed database and its extracted parasitics, in
+an OpenROAD session with one corner loaded, because a session with several
+corners gives every view the slow corner's clock-to-output.
 
 .. list-table::
    :header-rows: 1

@@ -3,15 +3,22 @@ set corner $::env(ABSTRACT_CORNER)
 foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib_file
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # the views file sets no driving cell on clk, which write_timing_model would count into every arc
-set abstract_dir $::env(ABSTRACT_DIR)
+set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
 read_sdc $::env(VIEWS_SDC_FILE)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+set abstract_dir $::env(ABSTRACT_DIR)
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$::env(DESIGN_NAME).lef

@@ -3,52 +3,180 @@ FLOW_BUILD ?= $(CURDIR)/build/flow
 FLOW_CORES ?= 4
 NUM_CHUNKS ?= 32
 FLOW_CHECK_LEVELS ?= attribute_bank phonolite_mac
+VIEWS_BUILD ?= $(CURDIR)/build/views
 
 # DFFHQx4 has no scan twin
 # the platform overwrites DONT_USE_CELLS from the design config, so the list goes on make's command line
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+BANK_WORK = $(FLOW_BUILD)/attribute_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/attribute_bank/base
+BANK_VIEWS = $(BANK_WORK)/abstract
+TOP_WORK = $(FLOW_BUILD)/phonolite_mac
+TOP_RESULTS = $(TOP_WORK)/results/asap7/phonolite_mac/base
+TOP_VIEWS = $(TOP_WORK)/abstract
+DIGESTS = $(FLOW_BUILD)/digests
+
 FLOW_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-FLOW_BANK = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/attribute_bank/config.mk WORK_HOME=$(FLOW_BUILD)/attribute_bank
-FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/phonolite_mac/config.mk WORK_HOME=$(FLOW_BUILD)/phonolite_mac \
-  NUM_CHUNKS=$(NUM_CHUNKS) BANK_VIEWS=$(FLOW_BUILD)/attribute_bank/abstract
+FLOW_BANK = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/attribute_bank/config.mk WORK_HOME=$(BANK_WORK)
+FLOW_TOP = $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/phonolite_mac/config.mk WORK_HOME=$(TOP_WORK) \
+  NUM_CHUNKS=$(NUM_CHUNKS) BANK_VIEWS=$(BANK_VIEWS) BANK_GDS=$(BANK_RESULTS)/6_final.gds
 
-.PHONY: synth-bank place-bank abstract-bank synth-top synth-top-chunks place-top check-floorplan
+# stage inputs
+# ORFS redoes a stage when a file is newer, so each stage here waits on a digest of its inputs'
+# content instead, which is rewritten only when that content changes
+RTL_FILES := $(shell $(or $(PYTHON_EXE),python3) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_INPUTS = design.json $(RTL_FILES) flow/common.mk
+PLACE_INPUTS = flow/pre_resize.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/floorplan_checks.tcl flow/macro_check.tcl \
+  flow/post_global_place.tcl flow/post_detail_place.tcl flow/sdc_check.tcl flow/post_place_reports.tcl flow/save_image.tcl
+ROUTE_INPUTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl flow/post_final_report.tcl
+VIEW_INPUTS = flow/abstract.tcl
+ECO_INPUTS = flow/eco.tcl
 
-synth-bank:
-	$(FLOW_BANK) synth
+digest_bank_rtl = $(SYNTH_INPUTS) flow/attribute_bank/config.mk
+digest_bank_synth = flow/common.mk flow/attribute_bank/config.mk constraints/attribute_bank/func.sdc
+digest_bank_place = $(PLACE_INPUTS) $(wildcard flow/attribute_bank/*.tcl) $(wildcard constraints/attribute_bank/*.sdc)
+digest_bank_route = $(ROUTE_INPUTS) flow/attribute_bank/route.mk
+digest_bank_views = $(VIEW_INPUTS) constraints/attribute_bank/views.sdc
+digest_bank_eco = $(ECO_INPUTS)
+digest_top_rtl = $(SYNTH_INPUTS) flow/phonolite_mac/config.mk
+digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phonolite_mac/func.sdc
+digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
+digest_top_route = $(ROUTE_INPUTS) flow/phonolite_mac/route.mk
+digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
+digest_top_eco = $(ECO_INPUTS)
 
-place-bank: synth-bank
-	$(FLOW_BANK) place
+$(DIGESTS)/%: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(digest_$*); echo '$(FLOW_DONT_USE) $(NUM_CHUNKS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis waits on the RTL files that its level elaborates, as named in the canonical RTLIL,
+# so a change to the other level's RTL redoes only the cheap canonical read
+$(DIGESTS)/bank_synth: $(BANK_RESULTS)/1_1_yosys_canonicalize.rtlil
+$(DIGESTS)/top_synth: $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil
+$(DIGESTS)/bank_synth $(DIGESTS)/top_synth: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(digest_$(@F)); cd $(FLOW_HOME) && sha1sum $$(grep -o 'src "[^:|"]*' $(filter %.rtlil,$^) | cut -c6- | sort -u); \
+	  echo '$(FLOW_DONT_USE) $(NUM_CHUNKS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE synth-bank place-bank cts-bank grt-bank route-bank abstract-bank eco-bank
+.PHONY: synth-top synth-top-chunks place-top route-top abstract-top eco-top views check-floorplan
+
+# partition
+synth-bank: $(BANK_RESULTS)/1_synth.odb
+
+$(BANK_RESULTS)/1_1_yosys_canonicalize.rtlil: $(DIGESTS)/bank_rtl
+	$(FLOW_BANK) do-yosys-canonicalize
+
+$(BANK_RESULTS)/1_synth.odb: $(DIGESTS)/bank_synth
+	$(FLOW_BANK) do-yosys do-1_synth
+
+place-bank: $(BANK_RESULTS)/3_place.odb
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/1_synth.odb $(DIGESTS)/bank_place
+	$(FLOW_BANK) do-floorplan do-place
 	$(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/post_place_reports.tcl RUN_LOG_NAME_STEM=3_6_reports
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) abstract-bank
-	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(FLOW_BUILD)/attribute_bank/attribute_bank.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank.png IMAGE_STAGE=3_place IMAGE_WIDTH=2000 \
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=3_7_image
 
-abstract-bank:
-	mkdir -p $(FLOW_BUILD)/attribute_bank/abstract
-	for corner in slow fast; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(FLOW_BUILD)/attribute_bank/abstract \
-	    $(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=3_8_abstract_$$corner || exit 1; \
+# clock tree and global route alone, to judge a change before detailed routing
+cts-bank: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
+	$(FLOW_BANK) do-cts
+
+grt-bank: cts-bank
+	$(FLOW_BANK) do-grt
+
+route-bank: $(BANK_RESULTS)/6_final.gds
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
+	$(FLOW_BANK) do-cts do-route do-finish
+	$(FLOW_BANK) do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
+	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
+
+# one session a corner, from the routed database
+abstract-bank: $(BANK_VIEWS)/attribute_bank.lef
+
+$(BANK_VIEWS)/attribute_bank.lef: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_views
+	mkdir -p $(BANK_VIEWS)
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \
+	    $(FLOW_BANK) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
 
-# the top's own cells, with the partitions as black boxes, needs no partition views
-synth-top:
-	$(FLOW_TOP) $(FLOW_BUILD)/phonolite_mac/results/asap7/phonolite_mac/base/1_2_yosys.v
+eco-bank: $(BANK_WORK)/results/asap7/attribute_bank/eco/6_final.gds
+
+$(BANK_WORK)/results/asap7/attribute_bank/eco/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
+	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE_DIR=$(BANK_RESULTS) ECO_SPEF_DIR=$(CURDIR)/build/signoff/attribute_bank/parasitics
+	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
+
+# top
+# the top's own cells, with the partitions as black boxes, need no partition views
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(DIGESTS)/top_rtl
+	$(FLOW_TOP) do-yosys-canonicalize
+
+$(TOP_RESULTS)/1_2_yosys.v: $(DIGESTS)/top_synth
+	$(FLOW_TOP) do-yosys
 
 synth-top-chunks:
 	for chunks in 32 64 128; do \
-	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/phonolite_mac/config.mk WORK_HOME=$(FLOW_BUILD)/phonolite_mac \
-	    FLOW_VARIANT=chunks_$$chunks NUM_CHUNKS=$$chunks \
-	    $(FLOW_BUILD)/phonolite_mac/results/asap7/phonolite_mac/chunks_$$chunks/1_2_yosys.v || exit 1; \
+	  $(FLOW_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/phonolite_mac/config.mk WORK_HOME=$(TOP_WORK) \
+	    FLOW_VARIANT=chunks_$$chunks NUM_CHUNKS=$$chunks do-yosys-canonicalize do-yosys || exit 1; \
 	done
 
-place-top: synth-top
-	test -f $(FLOW_BUILD)/attribute_bank/abstract/attribute_bank.lef || $(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-bank
-	$(FLOW_TOP) place
+place-top: $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(BANK_VIEWS)/attribute_bank.lef $(DIGESTS)/top_place
+	$(FLOW_TOP) do-1_synth do-floorplan do-place
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/post_place_reports.tcl RUN_LOG_NAME_STEM=3_6_reports
-	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(FLOW_BUILD)/phonolite_mac/phonolite_mac.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac.png IMAGE_STAGE=3_place IMAGE_WIDTH=2000 \
 	  $(FLOW_TOP) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=3_7_image
+
+route-top: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
+	$(FLOW_TOP) do-cts do-route do-finish
+	$(FLOW_TOP) do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
+	  $(FLOW_TOP) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
+
+abstract-top: $(TOP_VIEWS)/phonolite_mac.lef
+
+$(TOP_VIEWS)/phonolite_mac.lef: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_views
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(TOP_VIEWS) \
+	    $(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
+	done
+
+eco-top: $(TOP_WORK)/results/asap7/phonolite_mac/eco/6_final.gds
+
+$(TOP_WORK)/results/asap7/phonolite_mac/eco/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
+	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_SOURCE_DIR=$(TOP_RESULTS) ECO_SPEF_DIR=$(CURDIR)/build/signoff/phonolite_mac/parasitics
+	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
+
+# views of both levels
+views: abstract-bank abstract-top
+	mkdir -p $(VIEWS_BUILD)
+	for level in attribute_bank phonolite_mac; do \
+	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(VIEWS_BUILD)/$$level.gds && \
+	  cp $$results/6_final.v $(VIEWS_BUILD)/$$level.v && \
+	  cp $$results/6_final.spef $(VIEWS_BUILD)/$$level.spef && \
+	  cp $(FLOW_BUILD)/$$level/abstract/$$level.lef $(VIEWS_BUILD)/ && \
+	  for corner in slow typical fast; do \
+	    cp $(FLOW_BUILD)/$$level/abstract/$${level}_$$corner.lib $(VIEWS_BUILD)/ || exit 1; \
+	  done && \
+	  for mode in func bist shift; do \
+	    cp constraints/$$level/$$mode.sdc $(VIEWS_BUILD)/$${level}_$$mode.sdc || exit 1; \
+	  done || exit 1; \
+	done
 
 check-floorplan:
 	for level in $(FLOW_CHECK_LEVELS); do \

@@ -45,6 +45,11 @@ load_ff = 4.0
 name = "fakeram_256x128"
 model = ["macros/macro_fault_pkg.sv", "macros/fakeram_256x128.v"]
 
+# the top's bench, which tests the partition where it stands, holds the table macros too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/macro_fault_pkg.sv", "macros/fakeregfile_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -18,3 +18,6 @@ export IO_PLACER_V = M5
 # placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
+
+include $(dir $(DESIGN_CONFIG))../route.mk
+include $(dir $(DESIGN_CONFIG))route.mk

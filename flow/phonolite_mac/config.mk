@@ -32,3 +32,6 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = 6
 export SCAN_OWN_CHAIN_CLOCKS = reg_clk
+
+include $(dir $(DESIGN_CONFIG))../route.mk
+include $(dir $(DESIGN_CONFIG))route.mk

@@ -1,0 +1,261 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock input of a tree buffer or clock gate
+proc input_net { inst } {
+  set clock [$inst findITerm CLK]
+  if { $clock != "NULL" } {
+    return [$clock getNet]
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# reached from the clock port through tree buffers alone, so behind no clock gate
+proc ungated_clock_net { net } {
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[[$driver getInst] getMaster] getName]] < 0 } {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+  }
+  return [expr { $net != "NULL" }]
+}
+
+# leaf buffers of the ungated register tree
+set leaf_buffers {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" && [ungated_clock_net $net] } {
+    dict set leaf_buffers [[$driver getInst] getName] 1
+  }
+}
+if { [dict size $leaf_buffers] == 0 } {
+  error "register tree: no leaf buffers found"
+}
+
+proc late_arrival { pin_name } {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc driver_inst { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# tree buffers above each register, and whether a clock gate is among them
+proc clock_ancestors { net } {
+  set ancestors {}
+  set gated 0
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 } {
+    set inst [driver_inst $net]
+    if { $inst == "NULL" } {
+      break
+    }
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set gated 1
+    }
+    lappend ancestors [$inst getName]
+    set net [input_net $inst]
+  }
+  return [list $gated $ancestors]
+}
+
+proc register_means { } {
+  set all_total 0.0
+  set all_count 0
+  set ungated_total 0.0
+  set ungated_count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set all_total [expr { $all_total + $arrival }]
+    incr all_count
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if { $net != "NULL" && ![lindex [clock_ancestors $net] 0] } {
+      set ungated_total [expr { $ungated_total + $arrival }]
+      incr ungated_count
+    }
+  }
+  return [list [expr { $all_total / $all_count }] [expr { $ungated_total / max(1, $ungated_count) }]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [register_means] register_mean ungated_mean
+set target [expr { $register_mean - $::env(REGISTER_TREE_LEAD) }]
+
+# macro clock pins on the register tree
+# each pin gets a buffer of its own beside its feed, first the net above the nearest leaf buffer and then
+# each net further up the ungated tree until the pin is clocked the lead ahead of the registers' mean,
+# which eases the macros' 50 ps input hold and their read paths alike
+set macro_clock_pins {}
+foreach entry $::register_tree_macro_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach buffer_name [dict keys $leaf_buffers] {
+    set buffer [$block findInst $buffer_name]
+    lassign [$buffer getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest == "" || $distance < $nearest_distance } {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  set branch_name "register_tree_[regsub -all / $inst_name _]"
+  set branch [odb::dbInst_create $block [$nearest getMaster] $branch_name]
+  set branch_net [odb::dbNet_create $block "${branch_name}_clk"]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
+  $iterm connect $branch_net
+
+  set feed [input_net $nearest]
+  while { 1 } {
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $feed
+    set driver [driver_inst $feed]
+    if { $driver != "NULL" } {
+      $branch setLocation {*}[$driver getLocation]
+    } else {
+      set box [[lindex [$feed getBTerms] 0] getBBox]
+      $branch setLocation [$box xMin] [$box yMin]
+    }
+    $branch setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set arrival [late_arrival $inst_name/$pin_name]
+    if { $arrival <= $target || $driver == "NULL" } {
+      break
+    }
+    set feed [input_net $driver]
+  }
+  lappend macro_clock_pins $inst_name/$pin_name
+}
+
+proc bypass_buffer { name } {
+  set buffer [[ord::get_db_block] findInst $name]
+  set upstream [input_net $buffer]
+  set downstream [[$buffer findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    if { [$iterm getInst] != $buffer } {
+      $iterm connect $upstream
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $downstream
+  estimate_parasitics -placement
+}
+
+# ungated trunk trimmed to the mean
+# the tree builder delays the ungated registers to the latest gated branch, which puts the port
+# registers well after the mean that the port budgets count from, so its delay buffers on the
+# ungated trunk alone are bypassed one at a time while that leaves the ungated mean above the mean
+set gated_ancestors {}
+set ungated_ancestors {}
+set register_count {}
+foreach pin [all_registers -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  lassign [clock_ancestors $net] gated ancestors
+  foreach name $ancestors {
+    dict incr register_count $name
+    if { $gated } {
+      dict set gated_ancestors $name 1
+    } else {
+      dict set ungated_ancestors $name 1
+    }
+  }
+}
+set trunk_delays {}
+foreach name [dict keys $ungated_ancestors] {
+  if { [string match delaybuf_* $name] && ![dict exists $gated_ancestors $name] } {
+    lappend trunk_delays $name
+  }
+}
+lassign [register_means] register_mean ungated_mean
+puts [format "ungated trunk: mean %.1f ps, ungated registers %.1f ps, %d delay buffers of its own" \
+  $register_mean $ungated_mean [llength $trunk_delays]]
+foreach name $trunk_delays {
+  if { $ungated_mean - $register_mean < $::env(UNGATED_TRUNK_TOLERANCE) } {
+    break
+  }
+  bypass_buffer $name
+  lassign [register_means] register_mean ungated_mean
+  puts [format "ungated trunk: %s bypassed, mean %.1f ps, ungated registers %.1f ps" $name $register_mean $ungated_mean]
+}
+
+# registers balanced to the hardened blocks' mean sink arrival
+# the tree builder balances the registers to a block's longest internal path, which puts them after
+# the block's mean, so delay buffers above the registers alone are bypassed while that is so
+if { [env_var_exists_and_non_empty BLOCK_CLOCK_LATENCY] } {
+  lassign $::env(BLOCK_CLOCK_LATENCY) block_master block_latency
+  set block_total 0.0
+  set block_count 0
+  set block_ancestors {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != $block_master } {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set block_total [expr { $block_total + [late_arrival [$inst getName]/clk] + $block_latency }]
+    incr block_count
+    foreach name [lindex [clock_ancestors [$iterm getNet]] 1] {
+      dict set block_ancestors $name 1
+    }
+  }
+  set block_mean [expr { $block_total / $block_count }]
+  # shared delay buffers first, so the registers move together
+  set register_delays {}
+  foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $register_count] {
+    if { [string match delaybuf_* $name] && ![dict exists $block_ancestors $name] } {
+      lappend register_delays $name
+    }
+  }
+  puts [format "block balance: block sinks %.1f ps, registers %.1f ps, %d delay buffers above registers alone" \
+    $block_mean $register_mean [llength $register_delays]]
+  foreach name $register_delays {
+    if { $register_mean - $block_mean < $::env(UNGATED_TRUNK_TOLERANCE) || [$block findInst $name] == "NULL" } {
+      continue
+    }
+    bypass_buffer $name
+    lassign [register_means] register_mean ungated_mean
+    puts [format "block balance: %s bypassed, registers %.1f ps" $name $register_mean]
+  }
+}
+
+foreach pin_name $macro_clock_pins {
+  puts [format "register tree: %s at %.1f ps, registers' mean %.1f ps" $pin_name [late_arrival $pin_name] $register_mean]
+}
+global_connect
+detailed_placement
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+
+# repair after the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,28 @@
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)/func.sdc
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 40
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export REGISTER_TREE_LEAD = 30
+export UNGATED_TRUNK_TOLERANCE = 10
+
+# timing repair
+# flat timing reads hold inside a block 4 to 6 ps worse than the block alone
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing and fill
+# ASAP7 has no antenna rules and no diode, and the repair after global routing took 7 minutes to find nothing
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GDS_ALLOW_EMPTY = fake.*
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/post_final_report.tcl
+
+# timing views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

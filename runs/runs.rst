@@ -1,0 +1,64 @@
+Layout runs
+===========
+
+Every run below was made with ``make -f flow/flow.mk`` and the flow settings
+of its time, on 8 threads, with its results under ``build/flow_pnr``. Slack is
+the flow's own figure at the slow (setup) and fast (hold) corners, with
+estimated parasitics up to global routing and the flow's extraction after
+detailed routing. Area is the standard-cell area with taps, without fill.
+The records named in the last column give the tool's lines, the diagnosis and
+the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``attribute_bank`` stock tree
+     - ``f201531``
+     - clock tree, stopped in hold repair
+     - 
+     - 
+     - -34.5 ps
+     - 
+     - 
+     - 
+     - `Partition clock tree <bank_clock_tree.rst>`_
+   * - ``attribute_bank`` macros on the ungated tree
+     - ``f201531``
+     - clock tree, stopped in hold repair
+     - 
+     - 
+     - -29.6 ps
+     - 
+     - 
+     - 
+     - `Partition clock tree <bank_clock_tree.rst>`_
+   * - ``attribute_bank`` trimmed trunk
+     - ``f201531``
+     - global route, stopped for the new RTL
+     - -7.0 ps
+     - -52.8 ps
+     - +6.0 ps
+     - 0
+     - 
+     - 
+     - `Partition clock tree <bank_clock_tree.rst>`_
+   * - ``attribute_bank`` routed
+     - ``a767f60``
+     - GDS and views
+     - -34.3 ps
+     - -583.6 ps
+     - +1.8 ps
+     - 0
+     - 0
+     - 5,059 um2 (55.0% with the RAMs)
+     - `Partition route <bank_route.rst>`_

@@ -1,0 +1,71 @@
+# Phonolite-MAC
+
+Phonolite-MAC is the mesh-shader attribute cache of one GPU shader core. Mesh
+shaders write vertex attributes into 512 slots through a 1,024-bit write port,
+primitive assembly records the slots of up to 1,024 primitives in a table of
+four two-port SRAMs, and the rasterizer fetches one attribute of all three
+vertices of a primitive per cycle. Per-chunk reference counts return slots to
+the pool once no primitive or fetch uses them. The attribute data lives in
+four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
+block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
+levels.
+
+![Placed partition attribute_bank](runs/attribute_bank_placed.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size, and the open items are listed in `signoff/pending` and below.
+
+## Targets
+
+| Target | Limit | Measured | Run, commit |
+| --- | --- | --- | --- |
+| Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, RESULT_COMMIT |
+| Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, RESULT_COMMIT |
+| Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, RESULT_COMMIT |
+| March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, RESULT_COMMIT |
+| SLVT share of cells | at most 25% | 0% at both levels | first synthesis, `runs/synthesis_cells.rst` |
+| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 x 717 | placement, `runs/runs.rst` |
+| Cells (as synthesized) | about 104,000 | 123,589 at 32 chunks | first synthesis, `runs/synthesis_cells.rst` |
+| Placed setup WNS at SS, partition | 0 after repair | +26.3 ps before repair | placement, commit a767f60 |
+| Placed setup WNS at SS, top | 0 after repair | PENDING_TOP | placement |
+| Insertion delay and skew | 595 ps, 100 ps | not measured | |
+| SRAM path setup slack in `func` | 45 ps | not measured | |
+| Static IR drop | 2% (0.5% partition, 1.5% top) | not measured | |
+
+## What is open
+
+Routing, sign-off timing with extracted parasitics, IR drop, DRC and LVS have
+not yet run at either level, so no target that needs a routed database is
+met. `signoff/pending` lists every failing check with its figure or reason.
+
+## Tools
+
+The project needs `signoff`, the sign-off command installed on the build
+machine. Only its SIGNOFF PASS counts as signed off. It also uses the tools of
+the machine image: OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and
+Yosys, Verilator, Icarus Verilog, KLayout, and, for `make model` only, the
+Debian package `rumur`.
+
+## Commands
+
+| Command | What it does |
+| --- | --- |
+| `.ci/run` | the test command: everything below marked CI |
+| `make bench` (CI) | lock, design, testbench, coverage and mutants at both levels |
+| `make place-bank` (CI) | the partition from RTL to global placement, with its checks |
+| `make early` (CI) | `signoff run --early` on the placed partition and the synthesized top |
+| `make check-floorplan` (CI) | floorplan and scan targets of the placed design |
+| `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
+| `make place-top` | the top through placement on the partition's abstract |
+
+## Documents
+
+| Document | Contents |
+| --- | --- |
+| `doc/specification.rst` | the plan: units, pipeline, floorplan, clocks, power, budgets |
+| `doc/interface.rst` | ports, registers, ordering and reset outcomes |
+| `doc/constraints.rst` | constraints by mode, port budgets, exceptions |
+| `doc/design_review.rst` | the review table |
+| `doc/protocol_model.rst` | the Murphi models |
+| `doc/testbench.rst` | the testbench and reference model |
+| `runs/` | run table and records |
