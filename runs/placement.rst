@@ -68,5 +68,8 @@ the primitive queue and the release queue, which the RTL no longer has, and
 the chains came out at 974 flops at 64 chunks, over the limit of 800, which
 set the chunk count to 32.
 
-At 32 chunks, before the RTL changes below, the top placed at -276.7 ps
-(TNS -36.7 ns).
+At 32 chunks, before the pipeline stages of commit ``bf8992e``, the top
+placed at -276.7 ps (TNS -36.7 ns). Trial placements of those stages reached
+between -85 ps and -172 ps, and none met the goal of -20 ps. The top's
+placement is open, with the write ingress and allocator paths still the
+worst.

@@ -13,30 +13,38 @@ levels.
 ![Placed partition attribute_bank](runs/attribute_bank_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size, and the open items are listed in `signoff/pending` and below.
+full size, the partition is routed to GDS, and the open items are listed in
+`signoff/pending` and below.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, RESULT_COMMIT |
-| Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, RESULT_COMMIT |
-| Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, RESULT_COMMIT |
-| March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, RESULT_COMMIT |
+| Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, commit bf8992e |
+| Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, commit bf8992e |
+| Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit bf8992e |
+| March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, commit bf8992e |
 | SLVT share of cells | at most 25% | 0% at both levels | first synthesis, `runs/synthesis_cells.rst` |
-| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 x 717 | placement, `runs/runs.rst` |
+| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718 | placement, commit a767f60 |
 | Cells (as synthesized) | about 104,000 | 123,589 at 32 chunks | first synthesis, `runs/synthesis_cells.rst` |
 | Placed setup WNS at SS, partition | 0 after repair | +26.3 ps before repair | placement, commit a767f60 |
-| Placed setup WNS at SS, top | 0 after repair | PENDING_TOP | placement |
+| Placed setup WNS at SS, top | 0 after repair | -276.7 ps before repair at 32 chunks (open) | placement of the RTL before commit bf8992e |
 | Insertion delay and skew | 595 ps, 100 ps | not measured | |
 | SRAM path setup slack in `func` | 45 ps | not measured | |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | not measured | |
 
 ## What is open
 
-Routing, sign-off timing with extracted parasitics, IR drop, DRC and LVS have
-not yet run at either level, so no target that needs a routed database is
-met. `signoff/pending` lists every failing check with its figure or reason.
+The partition of commit a767f60 is routed with no router violation
+(`runs/bank_route.rst`), but no whole `signoff` run has been made at either
+level, and the top is placed but not routed. Sign-off timing with extracted
+parasitics, insertion delay, IR drop, DRC and LVS are therefore not measured,
+and the project's own scripts for scan shift, four-state simulation, flat
+timing and the remaining targets are not written yet. The top misses placed
+timing by 277 ps before repair, in the write ingress and allocator paths. The
+bench's write rate is 99% against 100%, and 25 of 30 drawn mutants are caught
+against a bar of 26. `signoff/pending` lists every failing check with its
+figure or reason.
 
 ## Tools
 
