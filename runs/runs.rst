@@ -22,6 +22,46 @@ the figures before and after.
      - DRC
      - Area
      - Record
+   * - ``attribute_bank`` first placement
+     - ``f201531``
+     - placement
+     - -96.2 ps
+     - -1,896.6 ps
+     - 
+     - 
+     - 
+     - 4,544 um2 (52.4% with the RAMs)
+     - `Placement of both levels <placement.rst>`_
+   * - ``attribute_bank`` spare row selection
+     - ``a767f60``
+     - placement
+     - +26.3 ps
+     - 0
+     - 
+     - 
+     - 
+     - 4,544 um2 (52.4% with the RAMs)
+     - `Placement of both levels <placement.rst>`_
+   * - ``phonolite_mac`` 64 chunks
+     - ``f201531``
+     - placement, stopped on a loop
+     - -215.5 ps
+     - -24.5 ns
+     - 
+     - 
+     - 
+     - 
+     - `Placement of both levels <placement.rst>`_
+   * - ``phonolite_mac`` 32 chunks
+     - ``0aad239``
+     - placement
+     - -276.7 ps
+     - -36.7 ns
+     - 
+     - 
+     - 
+     - 
+     - `Placement of both levels <placement.rst>`_
    * - ``attribute_bank`` stock tree
      - ``f201531``
      - clock tree, stopped in hold repair
