@@ -16,7 +16,7 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing and fill
-# ASAP7 has no antenna rules and no diode, and the repair after global routing took 7 minutes to find nothing
+# ASAP7 has no antenna rules and no diode, so the repair after global routing is left out
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GDS_ALLOW_EMPTY = fake.*
 

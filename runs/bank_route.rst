@@ -59,6 +59,9 @@ Result
 .. image:: attribute_bank_route.png
    :width: 400
 
+The picture is the one that ``route-bank`` draws with ``flow/save_image.tcl``,
+with the supply nets hidden.
+
 .. list-table::
    :header-rows: 1
 
@@ -85,3 +88,53 @@ Setup lost 32 ps between global and detailed routing, on register paths of
 the macro ports (``word_component`` inputs). The views were written with
 ``flow/abstract.tcl`` from ``6_final.odb`` and ``6_final.spef``, one corner a
 session, and carry ``scan_out`` arcs from ``clk`` and from ``scan_en``.
+
+Sign-off
+--------
+
+``signoff run`` was made on this layout with ``-j 8`` from a copy of
+``signoff/attribute_bank.toml`` whose files point at ``build/flow_pnr``. It
+took 11 minutes and ended ``SIGNOFF FAIL``. Its verdicts by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Checks
+     - Result
+   * - project, layout, decks
+     - lock, placement, grid, macros, routing, lvs, drc
+     - passed (drc on 45 of 225 windows)
+   * - logic
+     - size, structure, equiv, rtl, crossings
+     - passed
+   * - timing
+     - corners, parasitics, sdc, constrained, exceptions
+     - passed
+   * - timing
+     - slack
+     - setup -34.3 ps at SS in ``func`` and ``bist`` (44 endpoints), hold
+       -59.8 ps at SS in ``shift`` from ``scan_in[3]`` (8 endpoints)
+   * - timing
+     - clocks
+     - slew at TT up to 84.9 ps against 60 ps on 53 clock pins below the
+       macro ports' word gates
+   * - timing
+     - electrical
+     - 5,780 ``SE`` pins at 129 ns of slew on the unbuffered ``scan_en``
+   * - function
+     - bench, gatesim, coverage, mutants, power, ir
+     - could not run, because the configuration lacked the table macro model
+       that the top's bench needs
+   * - project
+     - record
+     - no recorded figures
+
+Several checks that passed were also reported as failing, because their
+pending rows no longer covered a miss. Those rows are removed.
+
+The slow-corner setup slack equals the flow's own figure. The ``shift`` hold
+misses are on the first stage of chains, whose ``scan_in`` pins ``func.sdc``
+holds at 0, so the flow never sees them. They and the remaining setup misses
+are the work of the ECO stage (``make -f flow/flow.mk eco-bank``), which was
+not run on this layout.

@@ -1,13 +1,13 @@
 Layout runs
 ===========
 
-Every run below was made with ``make -f flow/flow.mk`` and the flow settings
-of its time, on 8 threads, with its results under ``build/flow_pnr``. Slack is
-the flow's own figure at the slow (setup) and fast (hold) corners, with
-estimated parasitics up to global routing and the flow's extraction after
-detailed routing. Area is the standard-cell area with taps, without fill.
-The records named in the last column give the tool's lines, the diagnosis and
-the figures before and after.
+Every run below was made with the ORFS steps of ``flow/flow.mk`` and the flow
+settings of its time. Slack is the flow's own figure at the slow (setup) and
+fast (hold) corners, with estimated parasitics up to global routing and the
+flow's extraction after detailed routing. Area is the standard-cell area with
+taps, without fill or macros, and DRC counts the router's violations. The
+records named in the last column give the tool's lines, the diagnosis and the
+figures before and after.
 
 .. list-table::
    :header-rows: 1
