@@ -10,7 +10,7 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Placed partition attribute_bank](runs/attribute_bank_placed.png)
+![Routed partition attribute_bank](runs/attribute_bank_route.png)
 
 The design is **not signed off**. Both levels are synthesized and placed at
 full size, the partition is routed to GDS, and the open items are listed in
