@@ -27,24 +27,27 @@ full size, the partition is routed to GDS, and the open items are listed in
 | SLVT share of cells | at most 25% | 0% at both levels | first synthesis, `runs/synthesis_cells.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718 | placement, commit a767f60 |
 | Cells (as synthesized) | about 104,000 | 123,589 at 32 chunks | first synthesis, `runs/synthesis_cells.rst` |
-| Placed setup WNS at SS, partition | 0 after repair | +26.3 ps before repair | placement, commit a767f60 |
+| Setup WNS at SS, partition | 0 | +26.3 ps placed; -34.3 ps routed (open) | routed partition, commit a767f60 |
+| Partition DRC, LVS, equivalence, crossings | clean | pass in the whole run | routed partition, commit a767f60 |
+| Partition utilization | 54% | 52.4% placed, 55.0% routed | routed partition, commit a767f60 |
 | Placed setup WNS at SS, top | 0 after repair | -276.7 ps before repair at 32 chunks (open) | placement of the RTL before commit bf8992e |
-| Insertion delay and skew | 595 ps, 100 ps | not measured | |
+| Insertion delay and skew | 595 ps, 100 ps | partition alone 167 to 293 ps from its clock pin; top not built | routed partition, commit a767f60 |
 | SRAM path setup slack in `func` | 45 ps | not measured | |
-| Static IR drop | 2% (0.5% partition, 1.5% top) | not measured | |
+| Static IR drop | 2% (0.5% partition, 1.5% top) | partition 1.09% by the flow's own analysis (open) | routed partition, commit a767f60 |
 
 ## What is open
 
-The partition of commit a767f60 is routed with no router violation
-(`runs/bank_route.rst`), but no whole `signoff` run has been made at either
-level, and the top is placed but not routed. Sign-off timing with extracted
-parasitics, insertion delay, IR drop, DRC and LVS are therefore not measured,
-and the project's own scripts for scan shift, four-state simulation, flat
-timing and the remaining targets are not written yet. The top misses placed
-timing by 277 ps before repair, in the write ingress and allocator paths. The
-bench's write rate is 99% against 100%, and 25 of 30 drawn mutants are caught
-against a bar of 26. `signoff/pending` lists every failing check with its
-figure or reason.
+The partition of commit a767f60 is routed with no router violation and has
+had one whole `signoff` run (`runs/bank_route.rst`). It passed DRC, LVS,
+equivalence, crossings, structure and the constraint checks, and failed setup
+(-34.3 ps), hold in `shift` (-59.8 ps), slew on the unbuffered scan enable
+(since fixed in placement, not rerun) and clock slew. The top is placed but
+not routed, and misses placed timing by 277 ps before repair in the write
+ingress and allocator paths. The project's own scripts for scan shift,
+four-state simulation, flat timing and the remaining targets are not written
+yet, and RTL freeze is not declared. The bench's write rate is 99% against
+100%, and 25 of 30 drawn mutants are caught against a bar of 26.
+`signoff/pending` lists every failing check with its figure or reason.
 
 ## Tools
 
@@ -64,7 +67,8 @@ Debian package `rumur`.
 | `make early` (CI) | `signoff run --early` on the placed partition and the synthesized top |
 | `make check-floorplan` (CI) | floorplan and scan targets of the placed design |
 | `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
-| `make place-top` | the top through placement on the partition's abstract |
+| `make route-bank` | the partition to GDS, then `make abstract-bank` for its views |
+| `make place-top` | the top through placement on the routed partition's views |
 
 ## Documents
 
