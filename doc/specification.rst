@@ -460,8 +460,13 @@ utilization of 54%:
 
 Four ``fakeram_256x128`` macros take 4 x 16.72 x 84 = 5,618 um2. With about
 2,800 um2 of standard cells the core is about 15,600 um2, a square of about
-125 um. The final size is set from the first synthesis's cell area and
-recorded in the Phonolite-MAC run records.
+125 um. The first synthesis gave 25,198 cells, more than the estimate, and
+the partition die was set to 141.2 x 141.3 um. Its height is a multiple of
+0.192 um chosen so that the top's channel is 10 to 11.9 um wide with the die
+height in whole 0.27 um rows, which keeps the partition pins on the top's
+tracks. The placed partition of commit ``a767f60`` fills 52.4% of its core,
+and the routed one 55.0%. The top die is 352.6 x 293.8 um (1.20:1), with a
+spine of 70.1 um and a channel of 11.1 um.
 
 The top is a rectangle near 1.2:1. A vertical spine of about 64 um runs
 through the middle with ``bank_0`` (north) and ``bank_2`` (south) to its west
