@@ -295,6 +295,12 @@ for one cycle.
 The ingress counts the groups started and, for each bank, the groups drained
 (credits returned). These counts give the primitive queue its ordering rule.
 
+The meshlet table is read through one-hot select registers in the allocator,
+and the vertex count reaches the ingress as full quads and tail lanes. The lane
+range check is registered, so ``WRITE_LANE`` is set one cycle after
+``WRITE_ORDER`` and ``WRITE_MESHLET`` of the same beat. The top holds 3,973
+scan flops at 32 chunks, 53 of them in the register domain.
+
 Allocator
 ---------
 

@@ -52,7 +52,8 @@ module chunk_allocator #(
   logic [LIST_BITS-1:0] meshlet_chunks [32];
   logic [7:0]           meshlet_full_quads [32];
   logic [2:0]           meshlet_tail_lanes [32];
-  logic [31:0]          write_lookup_select;
+  logic [31:0]          range_select;
+  logic [31:0]          chunk_select_n;
 
   logic                  pending_valid;
   logic [4:0]            pending_meshlet;
@@ -113,8 +114,12 @@ module chunk_allocator #(
     .gated_clock (lookup_clock)
   );
 
+  // The select is held twice, for the range and for the chunk list, to halve
+  // the load on each flop. The chunk copy is held inverted, which keeps
+  // synthesis from merging the two.
   always_ff @(posedge lookup_clock) begin
-    write_lookup_select <= 32'd1 << write_lookup_meshlet;
+    range_select   <= 32'd1 << write_lookup_meshlet;
+    chunk_select_n <= ~(32'd1 << write_lookup_meshlet);
   end
 
   always_comb begin
@@ -123,10 +128,10 @@ module chunk_allocator #(
     write_lookup_tail_lanes = '0;
     write_lookup_chunks     = '0;
     for (int m = 0; m < 32; m++) begin
-      write_lookup_open       = write_lookup_open | (write_lookup_select[m] & meshlet_open[m]);
-      write_lookup_full_quads = write_lookup_full_quads | ({8{write_lookup_select[m]}} & meshlet_full_quads[m]);
-      write_lookup_tail_lanes = write_lookup_tail_lanes | ({3{write_lookup_select[m]}} & meshlet_tail_lanes[m]);
-      write_lookup_chunks     = write_lookup_chunks | ({LIST_BITS{write_lookup_select[m]}} & meshlet_chunks[m]);
+      write_lookup_open       = write_lookup_open | (range_select[m] & meshlet_open[m]);
+      write_lookup_full_quads = write_lookup_full_quads | ({8{range_select[m]}} & meshlet_full_quads[m]);
+      write_lookup_tail_lanes = write_lookup_tail_lanes | ({3{range_select[m]}} & meshlet_tail_lanes[m]);
+      write_lookup_chunks     = write_lookup_chunks | ({LIST_BITS{!chunk_select_n[m]}} & meshlet_chunks[m]);
     end
   end
 

@@ -60,8 +60,12 @@ module write_ingress #(
   logic          group_blocked;
   logic          group_started;
   logic [2:0]    outstanding [4];
+
+  // lane check register
   logic          lane_check;
-  logic [7:0]    lane_excess;
+  logic [4:0]    lane_top;
+  logic [7:0]    lane_full_quads;
+  logic [2:0]    lane_tail_lanes;
 
   logic          accept;
   logic          group_start;
@@ -74,8 +78,11 @@ module write_ingress #(
   logic [7:0]    previous_quad_full;
   logic [3:0]    tail_lane;
   logic [31:0]   lane_in_range;
-  logic [31:0]   lane_beyond;
   logic [31:0]   lane_enable;
+  logic [4:0]    mask_top;
+  logic [7:0]    lane_previous_full;
+  logic [3:0]    lane_tail;
+  logic          top_in_range;
   logic [8:0]    lane_slot [32];
 
   logic [2:0]    outstanding_after_credit [4];
@@ -95,11 +102,11 @@ module write_ingress #(
   assign awaited_meshlet = alloc_pending && alloc_pending_meshlet == write_meshlet;
 
   // beat capture
-  // Only the valid bit depends on write_valid, which keeps the north inputs
-  // one gate from their flops. The payload is loaded in every cycle in which
-  // the register is not holding a beat. A beat may be held only if an
-  // allocation was waiting when it was accepted, and the meshlet is compared
-  // later against that same allocation.
+  // Only the valid bit depends on write_valid, and the payload flops take the
+  // north inputs directly. The payload is loaded in every cycle in which the
+  // register is not holding a beat. A beat may be held only if an allocation
+  // was waiting when it was accepted, and the meshlet is compared later
+  // against that same allocation.
   logic beat_clock;
 
   clock_gate u_beat_clock_gate (
@@ -117,7 +124,7 @@ module write_ingress #(
   end
 
   always_ff @(posedge beat_clock) begin
-    beat_position   <= next_position;
+    beat_position <= next_position;
     beat_may_hold <= alloc_pending;
     beat_meshlet  <= write_meshlet;
     beat_attr     <= write_attr;
@@ -178,7 +185,6 @@ module write_ingress #(
   always_comb begin
     for (int v = 0; v < 32; v++) begin
       lane_in_range[v] = write_lookup_full_quads[v / 4] || (previous_quad_full[v / 4] && tail_lane[v % 4]);
-      lane_beyond[v]   = beat_mask[v] && !lane_in_range[v];
       lane_slot[v]     = {write_lookup_chunks[CHUNK_BITS*(v >> SIZE_BITS) +: CHUNK_BITS],
                           SIZE_BITS'(v)};
       lane_enable[v]   = beat_mask[v] && lane_in_range[v] && beat_in_order && !beat_blocked;
@@ -280,23 +286,39 @@ module write_ingress #(
       error_set    <= '0;
       error_set[0] <= beat_sent && !beat_in_order;
       error_set[1] <= beat_sent && group_first && beat_blocked;
-      error_set[2] <= lane_check && lane_excess != 8'd0;
+      error_set[2] <= lane_check && !top_in_range;
     end
   end
 
-  // The lane check is registered by quad before it is combined, because the
-  // range arrives late from the meshlet table. WRITE_LANE is therefore set
-  // one cycle after the other write errors.
+  // lane check
+  // A beat has a lane beyond the vertex count exactly when its highest
+  // enabled lane is beyond it. That lane and the range are registered and
+  // checked in the next cycle, so that the lane masks carry no error logic.
+  // WRITE_LANE is therefore set one cycle after the other write errors.
+  always_comb begin
+    mask_top = '0;
+    for (int v = 0; v < 32; v++) begin
+      if (beat_mask[v])
+        mask_top = 5'(v);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_check <= 1'b0;
     else
-      lane_check <= beat_sent && beat_in_order && !beat_blocked;
+      lane_check <= beat_sent && beat_in_order && !beat_blocked && beat_mask != 32'd0;
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++)
-      lane_excess[k] <= lane_beyond[4*k +: 4] != 4'd0;
+    lane_top        <= mask_top;
+    lane_full_quads <= write_lookup_full_quads;
+    lane_tail_lanes <= write_lookup_tail_lanes;
   end
+
+  assign lane_previous_full = {lane_full_quads[6:0], 1'b1};
+  assign lane_tail          = {1'b0, lane_tail_lanes};
+  assign top_in_range       = lane_full_quads[lane_top[4:2]] ||
+                              (lane_previous_full[lane_top[4:2]] && lane_tail[lane_top[1:0]]);
 
 endmodule

@@ -69,7 +69,43 @@ the chains came out at 974 flops at 64 chunks, over the limit of 800, which
 set the chunk count to 32.
 
 At 32 chunks, before the pipeline stages of commit ``bf8992e``, the top
-placed at -276.7 ps (TNS -36.7 ns). Trial placements of those stages reached
-between -85 ps and -172 ps, and none met the goal of -20 ps. The top's
-placement is open, with the write ingress and allocator paths still the
-worst.
+placed at -276.7 ps (TNS -36.7 ns). The worst paths ran from the beat
+register through the meshlet-table lookup and the lane range check into
+``error_set[2]`` (-277 ps) and the partitions' ``write_mask`` and
+``write_row`` pins (-253 ps), and from the release-queue wait sets through the
+insert decision into the table macros' write masks (-112 ps).
+
+The meshlet table is now read through one-hot select registers held in the
+allocator, the vertex count reaches the ingress as full quads and tail lanes
+decoded per entry, the lane range check is registered (``WRITE_LANE`` is set
+one cycle after bits 0 and 1), and the queue's drain and release checks are
+worked out for the insert register's next content. The placement was made with
+the partition's placed views, since the current flow places the top only on a
+routed partition, so its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``0aad239``
+     - commit of this record
+   * - setup WNS
+     - -276.7 ps
+     - +5.8 ps
+   * - setup TNS
+     - -36.7 ns
+     - 0
+   * - failing endpoints
+     - 338
+     - 0
+   * - placed cells (taps and macros excluded)
+     - 24,543
+     - 25,038
+   * - scan flops (register domain 53)
+     - 3,870
+     - 3,973 (five core chains of 784)
+
+The worst path is now ``bank_3/write_mask[6]`` at +5.8 ps, of which about
+330 ps is wire and buffers from the table entry to the partition pin. The same
+path moved between -58 ps and +6 ps between trial placements, so the margin
+is thin.

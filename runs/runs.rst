@@ -62,6 +62,16 @@ figures before and after.
      - 
      - 
      - `Placement of both levels <placement.rst>`_
+   * - ``phonolite_mac`` one-hot table select
+     - this row's commit
+     - placement, on placed partition views
+     - +5.8 ps
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `Placement of both levels <placement.rst>`_
    * - ``attribute_bank`` stock tree
      - ``f201531``
      - clock tree, stopped in hold repair
