@@ -88,7 +88,7 @@ routed partition, so its figures are estimates.
 
    * - Figure
      - ``0aad239``
-     - commit of this record
+     - ``92416ae``
    * - setup WNS
      - -276.7 ps
      - +5.8 ps

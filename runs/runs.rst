@@ -63,7 +63,7 @@ figures before and after.
      - 
      - `Placement of both levels <placement.rst>`_
    * - ``phonolite_mac`` one-hot table select
-     - this row's commit
+     - ``92416ae``
      - placement, on placed partition views
      - +5.8 ps
      - 0
