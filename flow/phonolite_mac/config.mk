@@ -29,6 +29,8 @@ export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
+# the shared repair setup, then port buffers on the outputs that the partitions drive
+export PRE_RESIZE_TCL = $(FLOW_DIR)/phonolite_mac/pre_resize.tcl
 export PLACE_DENSITY = 0.55
 export SCAN_CHAINS = 6
 export SCAN_OWN_CHAIN_CLOCKS = reg_clk

@@ -7,3 +7,8 @@ export ADDITIONAL_GDS += $(BANK_GDS)
 
 # top registers balanced to the partition's mean register latency at SS, as its views were written
 export BLOCK_CLOCK_LATENCY = attribute_bank $(shell cat $(BANK_VIEWS)/attribute_bank_latency.txt)
+
+# register domain's clock multiplexer: instance, shift clock input, functional clock input
+export SHIFT_CLOCK_MUX = u_reg_clock_mux/u_mux B1 A1
+# the shared clock tree steps, then the register domain's shift clock balanced and its chain repaired
+export POST_CTS_TCL = $(FLOW_DIR)/phonolite_mac/post_cts.tcl
