@@ -46,13 +46,7 @@ ci: lock bench early
 # both levels to GDS, a whole sign-off run of each and the project's own checks
 # every step runs however an earlier one ends, and the target fails if any of them failed
 signoff: eco-top abstract-bank
-	status=0; \
-	signoff run signoff/attribute_bank.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/phonolite_mac.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	for check in scan-sim xcheck flat-timing targets; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all/run.sh
 
 clean:
 	rm -rf build/flow build/signoff build/views
