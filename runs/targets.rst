@@ -367,4 +367,49 @@ register domain on its own chain of 53, no chain ending on a synchronizer's
 first stage), as did the partition's read-side SRAM slack (172.5 ps). The
 routed partition's utilization counts the tree and repair buffers, which
 took it from 52.9% placed to 56.1%. ``make flat-timing`` was started after
-these rows and had not finished when the session's records were written.
+these rows and had not finished when that session's records were written; its
+run follows.
+
+Flat timing on the routed layouts of both levels
+------------------------------------------------
+
+``make flat-timing`` was run on the same two layouts, the partition's third
+routed pass (its ``6_final.v`` and ``6_final.spef``, kept beside the build
+before the partition was rebuilt) under the top's routed second try
+(``CHECK_TOP_RESULTS`` the top's ``base`` results), with two threads. The nine
+sessions took 46.7 minutes in all, 4 to 8 minutes each with two other flows
+running, and the check failed with 11 failures. Every session read all
+parasitics (0 nets with loads but without parasitics) and clocked all 26,945
+registers::
+
+    mode  corner  setup_wns_ps  setup_tns_ps  setup_violators  hold_wns_ps  hold_tns_ps  hold_violators  registers  result
+    func      SS        -41.99      -1387.01              144       -15.67      -358.13              68      26945    FAIL
+    func      TT         89.39          0.00                0       -11.21       -91.59              27      26945    FAIL
+    func      FF        135.41          0.00                0       -18.70      -404.55             114      26945    FAIL
+    bist      SS        -41.99      -1387.01              144       -15.67      -358.13              68      26945    FAIL
+    bist      TT         89.39          0.00                0       -11.21       -91.59              27      26945    FAIL
+    bist      FF        135.41          0.00                0       -18.70      -404.55             114      26945    FAIL
+   shift      SS        229.08          0.00                0      -505.96    -18012.41             116      26945    FAIL
+   shift      TT        411.39          0.00                0      -373.12    -13451.19              75      26945    FAIL
+   shift      FF        514.59          0.00                0      -295.47    -11289.55             166      26945    FAIL
+
+What the failures are:
+
+- Setup at SS, -42.0 ps, is on paths from the top into the partitions, such as
+  ``u_fetch_pipeline/entry_valid[0]`` to ``bank_0/read_valid_q`` and the
+  partitions' RAM write-word registers (``u_macro_port_*``). Each level alone
+  met its own budget on these paths (the top's worst was -1.3 ps, the
+  partition's misses were on its write inputs), so the two levels' budgets
+  for the top-to-partition crossing do not add up to the period with the
+  clock arrivals of these two layouts.
+- Hold, -15.7 to -18.7 ps in ``func`` and ``bist``, is on the fetch crossbar's
+  lane registers behind the partitions' read data at SS, the same paths that
+  the top's sign-off run found at -10.7 ps on the views of the partition's
+  global route, and on the register port's ``answer_data`` scan inputs at FF.
+- Hold in ``shift``, -506 ps at SS, is the register domain's chain from
+  ``scan_in[5]``, which the top's sign-off run found at -489 ps.
+
+The top flow since changed for the last two (the register domain's shift
+clock is balanced and its chain repaired at that clock), and the top is to be
+built on the routed partition's views; flat timing has to be run again on
+those layouts.
