@@ -561,7 +561,12 @@ pairs at 5.4 um the first routed partition read 0.66% on VDD and 0.73% on
 VSS. Halving the M5 pitch shortens each rail span by half, which divides the
 rails' share of the drop by about four. The top adds
 an M8 and M9 mesh over the whole die that reaches the partitions' M6 straps
-and the spine's own straps through M7 vias. The 2% static drop limit is split
+and the spine's own straps through M7 vias. In the spine and the channel the
+top has M5 and M6 pairs at 2.7 um and M7 pairs at 5.4 um under M8 and M9 pairs
+at 21.6 um. With M5 and M6 at 5.4 um and M7 at 10.8 um, the top's routed
+second try dropped 1.27% at its cells and 2.53% at the table macros, whose M4
+stripes met an M5 strap only every 5.4 um. No pin of the north or south edge
+stands within 0.2 um of an M5 strap that reaches that edge. The 2% static drop limit is split
 into 0.5% inside a partition and 1.5% for the top grid, because the two drops
 add. The drop analysis takes 3 mW for each 256x128 macro and 1 mW for each
 128x64 macro.

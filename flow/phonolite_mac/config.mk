@@ -7,6 +7,10 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 NUM_CHUNKS ?= 32
 export VERILOG_TOP_PARAMS = NUM_CHUNKS $(NUM_CHUNKS)
 export SYNTH_BLACKBOXES = attribute_bank
+# register arrays stay registers under their RTL names: as memories, Yosys merged the reference
+# counter's and the fetch pipeline's words into wider ones (delta_q[0..7] of 12 bits for 32 words
+# of 3), and sign-off's rtl check then found 548 RTL registers without a partner by name
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 
 # hardened partition
 BANK_VIEWS ?= $(PROJECT_DIR)/build/flow/attribute_bank/abstract
