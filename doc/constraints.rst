@@ -14,7 +14,18 @@ functional port budget of the level. Hold repair then covers the scan chains
 and scan inputs, which ``func`` holds and ``shift`` needs, and setup repair
 covers the March engines' paths to the macros beside the functional ones. The
 first routed partition, repaired with ``func.sdc``, missed hold in ``shift`` by
-59.8 ps on its scan inputs. Timing views must be
+59.8 ps on its scan inputs. At the top, ``flow.sdc`` keeps ``scan_mode`` held
+at 0, so the register domain is clocked from ``reg_clk`` there, and the path
+from ``scan_in[5]`` into that domain's chain is a crossing with no hold check;
+the second routed try missed hold in ``shift`` by 489 ps there. Once the tree
+is built and the top's clock tree step has balanced the clock multiplexer's
+``clk`` input, ``flow.sdc`` times ``scan_in[5]`` from ``reg_clk`` at the
+multiplexer's ``reg_clk`` input (``-reference_pin``), later by the mean ``clk``
+arrival less ``clk``'s arrival at the multiplexer's ``clk`` input, the smaller
+of the two corners' figures. That puts the launch where ``shift`` puts it
+against the register domain's tree, so hold repair sees the shift path. The
+input delay is never set twice: OpenSTA can't replace one with a reference
+pin. Timing views must be
 written from ``views.sdc``. It holds no mode pin, so the view keeps the
 functional, memory test and scan arcs, and it sets no driver on the clock
 pins, because ``write_timing_model`` would add that cell's delay to every arc.
