@@ -546,6 +546,14 @@ The flow builds each tree with the stock tree builder and then adjusts it.
      - the builder balances the top's registers to a partition's longest
        internal path, and a test on the mean of all registers moved the
        ungated ones 110 ps below it and left the gated ones late
+   * - At the top, after the first repair, the delay buffers that feed the
+       register domain's clock multiplexer's ``clk`` input alone are bypassed
+       while that domain, clocked through it in ``shift``, stays 10 ps or more
+       later than the mean of the ``clk`` registers; its chain is then
+       repaired for hold once more
+     - the builder balances that input as a sink of ``clk``: in the second
+       routed try ``clk`` reached it 311 ps after the mean, and the domain's
+       port skew in ``shift`` was 389 ps
 
 Hold repair adds buffers on the partition's scan inputs and chains and on
 the macro inputs, whose hold requirement is 50 ps.
