@@ -182,3 +182,23 @@ figures before and after.
      - 0
      - 5,184 um2 (52.9% placed)
      - `Partition route, third pass <bank_route_third.rst>`_
+   * - ``attribute_bank`` fourth pass, built by make
+     - ``a767f60``, flow ``819070e``
+     - GDS after the ECO stage, views and a whole sign-off run
+     - +0.6 ps (sign-off)
+     - 0
+     - +2.6 ps (sign-off)
+     - 0
+     - 0
+     - 5,104 um2 (52.9% placed)
+     - `Partition route, fourth pass <bank_route_fourth.rst>`_
+   * - ``phonolite_mac`` third try (pins, grid, shift clock)
+     - ``a767f60``, flow ``dfc7852``
+     - GDS on the third pass's partition views
+     - see record
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `Top route <top_route.rst>`_

@@ -246,3 +246,44 @@ The register-domain chain misses hold in ``shift`` because the repair
 constraints hold ``scan_mode`` and time ``scan_in[5]`` against ``clk`` from
 the mean arrival, so no hold repair saw that chain with the register domain on
 ``clk``, where its registers are clocked up to 907 ps at SS.
+
+Third try
+---------
+
+The top of RTL commit ``a767f60`` at 32 chunks, with the top synthesis of
+``75948eb`` (register arrays kept as registers) and the flow of ``dfc7852``
+(pins clear of M5 strap ends, M5 and M6 straps at 2.7 um and M7 at 5.4 um,
+the register domain's shift clock balanced and its chain repaired at that
+clock, port buffers on the partition-driven outputs), was placed and routed
+by the ORFS steps called by hand on the views of the partition's third
+routed pass, beside the partition's make chain.
+
+- Placement: 100 strap spans excluded from the pins, 32 port buffers on
+  partition-driven outputs, ``make check-floorplan`` passed every item.
+- Clock tree: 5,493 hold buffers; the shift clock step bypassed 27 delay
+  buffers and brought the register domain in ``shift`` from 1,000.9 ps to
+  570.6 ps against a ``clk`` mean of 547.9 ps; ``scan_in[5]`` was then timed
+  29.0 ps after ``reg_clk`` at the multiplexer and took 26 hold buffers.
+- Global route: no overflow (M5 31.9%, M6 9.5%, M7 9.7%).
+- Detailed route on 7 threads, 2 h 28 min, converged to zero::
+
+     10929 1846 1403 100 33 33 14 14 6 6 6 3 3 1 1 1 1 4 4 1 1 0
+
+  The faults of the middle iterations sat at the south edge near
+  x = 191 um (``fetch_rsp_data`` pins) and at the east edge on M6 by the
+  supply straps (``scan_out``), not at the north edge.
+
+.. image:: phonolite_mac_route_third.png
+   :width: 400
+
+Sign-off of seven checks (``--only slack,clocks,electrical,ir,routing,macros,rtl``,
+``-D variant`` pointed at these results) was started at the end of the
+session. Read before the session's end: macros and rtl passed (their
+pending rows are removed: the LEF now matches, and no register lacks a
+partner); electrical fails on 8 write-ingress pins at up to 375.5 ps of
+slew (the 32 ``scan_out`` ports now pass); slack fails by -8.2 ps of setup
+and -5.2 ps of hold in ``func``, and by -63.6 ps of hold in ``shift`` on
+``reg_write`` into the register port, while the -489 ps on the register
+domain's chain is gone. The ir, routing and clocks results had not come
+when the session ended and are not recorded. No whole run, DRC or LVS was
+made on this try.
