@@ -10,15 +10,17 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, third pass](runs/attribute_bank_route_third.png)
+![Routed partition attribute_bank, fourth pass](runs/attribute_bank_route_fourth.png)
 
-The design is **not signed off**. Both levels are synthesized, placed and
-routed to GDS at full size by the flow's ORFS steps (called by hand, as the
-run records say), the partition has had three whole `signoff` runs, the last
-on its third routed pass, and the top has had its first whole run on its
-routed second try, with 21 router faults left at its pin edges. The open items are
-listed in `signoff/pending` and below. The RTL is frozen at its content of
-commit 92416ae (specification, RTL freeze).
+The design is **not signed off**. The partition was built by `make
+abstract-bank` from the committed files through every stage, the ECO stage
+and its views (3 h 41 min, `runs/bank_route_fourth.rst`), and its whole
+`signoff` run passed 25 checks with setup +0.6 ps and hold +2.6 ps; only its
+clocks check is open. The top's third try routed to zero router violations
+by ORFS steps called by hand on the previous partition views; a partial
+sign-off of it is in `runs/top_route.rst`. The open items are listed in
+`signoff/pending` and below. The RTL is frozen at its content of commit
+92416ae (specification, RTL freeze).
 
 ## Targets
 
@@ -32,12 +34,12 @@ commit 92416ae (specification, RTL freeze).
 | SLVT share of cells | at most 25% | 0% at both levels | first synthesis, `runs/synthesis_cells.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | placement, flow of f0720a6 (partition) and c8cfd21 (top) |
 | Placed cells | about 104,000 | 131,890 (4 x 26,665 + 25,230) | placement, flow of f0720a6 (partition) and c8cfd21 (top) |
-| Setup WNS at SS, partition | 0 | -87.3 ps, 158 write-input endpoints (open) | `runs/bank_route_third.rst` (flow b341c3e) |
-| Hold WNS, partition | 0 | -8.1 ps at FF in `shift`, 2 endpoints (open) | `runs/bank_route_third.rst` |
+| Setup WNS at SS, partition | 0 | +0.6 ps | `runs/bank_route_fourth.rst` (flow 819070e) |
+| Hold WNS, partition | 0 | +2.6 ps | `runs/bank_route_fourth.rst` |
 | Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_third.rst` |
 | Partition utilization | 54% | 52.9% placed | `runs/bank_route_third.rst` |
-| Clock slew at TT | 60 ps | partition 90.7 ps on 45 pins (open) | `runs/bank_route_third.rst` |
-| Port register skew, partition | 44.4 ps | 65.5 ps on one register (open) | `runs/bank_route_third.rst` |
+| Clock slew at TT | 60 ps | partition 92.1 ps on 83 pins (open) | `runs/bank_route_fourth.rst` |
+| Port register skew, partition | 44.4 ps | 46.8 ps on one register (open) | `runs/bank_route_fourth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
 | Top setup WNS at SS | 0 | -1.3 ps, 5 table-macro inputs (open) | `runs/top_route.rst` (flow c8cfd21) |
 | Top hold | 0 | -10.7 ps at SS in `func`; -489 ps in `shift` on the register-domain chain (open) | `runs/top_route.rst` |
@@ -100,8 +102,10 @@ synthesize, 2.5 to floorplan, 9 to place, 6 for the tree, 26 for global
 routing, 137 for detailed routing and 4 for fill and the final report in its
 third pass, with the machine loaded by the top's run beside it (detailed
 routing took 60 minutes alone in the second pass); its whole `signoff` run took
-21 minutes on 6 threads. `make signoff` has not yet been run end to end; its
-measured hours are open.
+21 minutes on 6 threads. `make abstract-bank` ran end to end for the first time in 3 h 41 min on 8
+threads beside other runs (detailed routing 2 h, ECO stage 57 min). `make
+signoff` and `make views` have not yet been run end to end; their measured
+hours are open.
 
 ## Documents
 
