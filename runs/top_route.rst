@@ -284,6 +284,8 @@ partner); electrical fails on 8 write-ingress pins at up to 375.5 ps of
 slew (the 32 ``scan_out`` ports now pass); slack fails by -8.2 ps of setup
 and -5.2 ps of hold in ``func``, and by -63.6 ps of hold in ``shift`` on
 ``reg_write`` into the register port, while the -489 ps on the register
-domain's chain is gone. The ir, routing and clocks results had not come
-when the session ended and are not recorded. No whole run, DRC or LVS was
+domain's chain is gone. ir and routing then passed as well (the drop
+within the top's 1.5% share on the new grid, no router fault), and their
+pending rows are removed; the clocks result had not come when the session's
+records were written and is not recorded. No whole run, DRC or LVS was
 made on this try.
