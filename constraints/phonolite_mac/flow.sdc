@@ -50,6 +50,13 @@ if { [info exists ::shift_clock_pending] && $::shift_clock_pending } {
   set_input_delay {*}$reg_chain_reference -max [expr { $reg_chain_offset + 355.0 }] $reg_chain_in
   set_input_delay {*}$reg_chain_reference -min $reg_chain_offset $reg_chain_in
   puts [format "flow.sdc: scan_in\[5\] from reg_clk at the clock multiplexer, %.1f ps later" $reg_chain_offset]
+  # the register port's inputs, which shift times from the clk mean into the register domain on
+  # clk: the third routed try missed hold in shift by 63.6 ps on reg_write and 16 more such
+  # endpoints, since func times them from the register domain's own mean; they count from the same
+  # point as scan_in[5] here, with func's 4 ns budget for setup
+  set register_data_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+  set_input_delay {*}$reg_chain_reference -max [expr { $reg_chain_offset + 4000.0 }] $register_data_inputs
+  set_input_delay {*}$reg_chain_reference -min $reg_chain_offset $register_data_inputs
 } else {
   lappend core_scan_in {*}$reg_chain_in
 }
