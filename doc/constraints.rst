@@ -24,8 +24,17 @@ multiplexer's ``reg_clk`` input (``-reference_pin``), later by the mean ``clk``
 arrival less ``clk``'s arrival at the multiplexer's ``clk`` input, the smaller
 of the two corners' figures. That puts the launch where ``shift`` puts it
 against the register domain's tree, so hold repair sees the shift path. The
-input delay is never set twice: OpenSTA can't replace one with a reference
-pin. Timing views must be
+register port's data inputs (``reg_req``, ``reg_write``, ``reg_addr``,
+``reg_wdata``) count from the same point, with ``func``'s 4 ns budget for
+setup: ``shift`` launches them at the ``clk`` mean into the register domain
+on ``clk``, and the third routed try missed hold there by 63.6 ps on 17
+endpoints, which ``func``'s timing from the register domain's own mean had
+hidden. Those inputs already have a ``reg_clk`` delay from ``func.sdc``, and
+the new one replaces it on the same clock. OpenSTA can't replace an input
+delay with a reference pin on another clock, so ``scan_in[5]`` is left out of
+the ``clk`` delay that ``flow.sdc`` gives the other scan inputs. On the third try's tree database (placement parasitics)
+this constraint read -43.6 ps of hold at FF on ``reg_write``, which the
+tree step's hold repair now sees. Timing views must be
 written from ``views.sdc``. It holds no mode pin, so the view keeps the
 functional, memory test and scan arcs, and it sets no driver on the clock
 pins, because ``write_timing_model`` would add that cell's delay to every arc.

@@ -597,11 +597,11 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,308 with its 4 macros
      - 5,670
      -
-   * - ``attribute_bank``, routed (second pass)
-     - 31,339 standard cells
+   * - ``attribute_bank``, routed (fourth pass, built by ``make
+       abstract-bank``, final database after the ECO stage)
+     - 32,457 standard cells besides 3,149 taps (26,673 placed)
      - 5,738 scan flops
-     - 5,015 um2 of cells, die 141.5 x 141.5 um, 54.8% of the core with the
-       RAMs
+     - 5,104 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed
    * - ``phonolite_mac`` at 32 chunks, synthesized
      - 23,578 with its 8 macros
      - 3,985
