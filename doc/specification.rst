@@ -610,8 +610,16 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,034 standard cells
      - 3,973 scan flops
      - 3,610 um2 of cells, die 352.6 x 293.8 um
+   * - ``phonolite_mac``, routed (built by ``make route-top`` on the
+       partition's fourth-pass views, before the ECO stage)
+     - 31,697 standard cells besides 3,684 taps
+     - 3,973 scan flops
+     - 4,116 um2 of cells, die 352.5 x 293.8 um
 
 Four partitions and the placed top come to 4 x 26,561 + 25,034 = 131,278
 placed cells against the 104,000 of the plan, because the partition's write
-buffers and the top's meshlet table came out larger than their estimates.
+buffers and the top's meshlet table came out larger than their estimates. Routed, with the tree, hold
+and slew repair buffers, four partitions and the top come to
+4 x 32,457 + 31,697 = 161,525 standard cells besides taps; 9,029 of each
+partition's and 9,536 of the top's cells are repair buffers.
 

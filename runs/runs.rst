@@ -202,3 +202,13 @@ figures before and after.
      - 0
      - 
      - `Top route <top_route.rst>`_
+   * - ``phonolite_mac`` fourth try, built by make
+     - ``92416ae``, flow ``366e7ff``
+     - GDS on the fourth pass's partition views and a whole sign-off run
+     - +6.1 ps (sign-off)
+     - 0
+     - -4.6 ps at FF; -75.1 ps in ``shift`` (sign-off)
+     - 0
+     - 0
+     - 4,116 um2
+     - `Top route <top_route.rst>`_

@@ -413,3 +413,61 @@ The top flow since changed for the last two (the register domain's shift
 clock is balanced and its chain repaired at that clock), and the top is to be
 built on the routed partition's views; flat timing has to be run again on
 those layouts.
+
+Flat timing on the layouts built by make
+----------------------------------------
+
+``make flat-timing`` was run again on the partition's fourth pass (its ECO
+stage's ``6_final.v`` and ``6_final.spef``) under the top's fourth try, built
+by ``make route-top`` (``CHECK_TOP_RESULTS`` the top's ``base`` results,
+before its ECO stage). Every session read all parasitics and clocked all
+26,945 registers; the check failed with 11 failures::
+
+    mode  corner  setup_wns_ps  setup_tns_ps  setup_violators  hold_wns_ps  hold_tns_ps  hold_violators  registers  result
+    func      SS         -8.19        -14.42                3        -0.44        -0.44               1      26945    FAIL
+    func      TT        105.90          0.00                0        -0.21        -0.21               1      26945    FAIL
+    func      FF        157.72          0.00                0        -5.01        -6.78               2      26945    FAIL
+    bist      SS         -8.19        -12.89                2        -0.44        -0.44               1      26945    FAIL
+    bist      TT        105.90          0.00                0        -0.21        -0.21               1      26945    FAIL
+    bist      FF        157.72          0.00                0        -5.01        -6.78               2      26945    FAIL
+   shift      SS        514.47          0.00                0       -66.50      -350.67              16      26945    FAIL
+   shift      TT        616.37          0.00                0       -65.11      -436.00              18      26945    FAIL
+   shift      FF        668.95          0.00                0       -61.32      -450.83              25      26945    FAIL
+
+What the failures are:
+
+- Setup at SS, -8.2 ps on 3 endpoints, ends at ``bank_1/read_row_q[5]``
+  inside a partition: the top-to-partition crossing that missed by 42 ps on
+  the previous layouts now misses by 8 ps.
+- Hold in ``func`` and ``bist``, -0.4 ps at SS and -5.0 ps at FF, is on scan
+  inputs (``SI``) of the chunk allocator's meshlet registers, within the
+  4 to 6 ps by which flat timing reads hold worse than a level alone.
+- Hold in ``shift``, -66.5 ps at SS, is on the register domain's inputs from
+  the ports (``u_bist_start_sync/sync_stage[0]`` first), the same misses that
+  the top's sign-off run finds at -75.1 ps (`Top route <top_route.rst>`_,
+  fourth try). The
+  register-domain chain's -506 ps is gone.
+
+Targets on the layouts built by make
+------------------------------------
+
+``make targets`` on the same two layouts (partition fourth pass after its
+ECO stage, top fourth try before its ECO stage) failed 4 of its 30 rows::
+
+   FAIL clock_skew all clk: 148.1 against 100.0 ps (435.1 to 583.2 ps, earliest bank_0/u_macro_port_3/u_sram/u_macro/clk)
+   FAIL sram_setup_slack attribute_bank input: 5.8 against 45.0 ps (16 macros, 2208 pins timed, 0 held constant, 0 untimed, worst bank_0/u_macro_port_3/u_sram/u_macro/wd_in[5])
+   FAIL sram_setup_slack phonolite_mac input: -1.5 against 45.0 ps (4 macros, 544 pins timed, 32 held constant, 0 untimed, worst u_primitive_table/u_table_ram_2/u_macro/wen_in)
+   FAIL sram_setup_slack phonolite_mac output: 22.1 against 45.0 ps (4 macros, 256 pins timed, 0 held constant, 0 untimed, worst u_primitive_table/u_table_ram_0/u_macro/rdata_out[53])
+
+Passed: SLVT share 0% at both levels; partition utilization 55.71% of the
+core, routed, against 54 +- 2%; top aspect 1.200; channels 10.00 um
+(partition) and 10.75 um (top) against at most 12; insertion delay of
+``clk`` 572.8 ps in the partition and 583.2 ps over both levels, and of
+``reg_clk`` 105.4 ps, against at most 595; ``reg_clk`` skew 2.8 ps; every
+scan row (longest chains 718 and 784 flops, the register domain on its own
+chain of 53, no chain ending on a synchronizer's first stage); the static
+drop of a partition plus the top, 0.430% + 1.543% = 1.956% against 2%.
+Placed cells read 161,549 against the plan's 104,000 (informational: the
+routed databases' standard cells with the tree and repair buffers). The
+``clk`` skew counts the partitions' SRAM clock pins, which their register
+tree clocks about 150 ps before the top's latest register.

@@ -289,3 +289,96 @@ within the top's 1.5% share on the new grid, no router fault), and their
 pending rows are removed; the clocks result had not come when the session's
 records were written and is not recorded. No whole run, DRC or LVS was
 made on this try.
+
+Fourth try, built by make
+-------------------------
+
+The top of RTL commit ``92416ae`` at 32 chunks, built by ``make route-top
+FLOW_CORES=12`` from the committed files of commit ``366e7ff`` on the views of
+the partition's fourth pass (``build/flow/attribute_bank/abstract``, mean
+register latency 252.9 ps), from synthesis to GDS in 3 h 19 min, beside a
+three-thread trial of the slew step below. Changes against the third try:
+pins kept clear of the M6 straps' ends on the east and west edges (123 strap
+spans excluded on the four edges), and the register port's data inputs timed
+for hold from the point where ``shift`` launches them (``doc/constraints.rst``).
+
+- Floorplan and placement: ``make check-floorplan`` passed every item (die
+  352.5 x 293.8 um, channel 10.75 um, spine 69.6 um, 1,706 ports on their
+  edges, 6 chains, the longest 784 flops, the register domain's chain 53).
+- Clock tree: 5,128 hold buffers in the first repair; the shift clock step
+  bypassed 25 delay buffers and brought the register domain in ``shift`` from
+  948.5 ps to 544.4 ps against a ``clk`` mean of 535.3 ps; ``scan_in[5]`` and
+  the register port's inputs were then timed 42.6 ps after ``reg_clk`` at the
+  multiplexer, and the second repair added 17 hold buffers. Setup -44.6 ps
+  at SS on placement parasitics.
+- Global route: no overflow (M2 17.6%, M3 37.5%, M4 12.0%, M5 31.3%, M6
+  8.8%, M7 10.8%); repair left setup at -5.8 ps and hold at +10.0 ps on
+  estimated parasitics, with 487 hold buffers.
+- Detailed route on 12 threads, 2 h 31 min, to zero violations in 42
+  iterations::
+
+     11788 1994 1358 76 15 14 14 ... 1 1 0
+
+  The last faults were metal spacing and two M2 shorts between
+  ``fetch_rsp_data`` pins on the south edge and VSS, and spacing on the
+  chunk allocator's gated clock nets.
+- Final report (flow's extraction): setup +20.4 ps at SS, hold -0.07 ps at
+  SS and -13.3 ps at FF, static drop 1.13% of VDD at the top's cells.
+  31,697 standard cells besides 3,684 taps (9,536 repair buffers, 3,973
+  scan flops), 4,116 um2 of cells.
+
+.. image:: phonolite_mac_route_fourth.png
+   :width: 400
+
+Sign-off of the fourth try (``signoff run signoff/phonolite_mac.toml -j 6
+-D variant=base --record``, the whole run on the database before the ECO
+stage, 74 minutes beside the ECO stage's detailed route)::
+
+   SIGNOFF FAIL phonolite_mac (not signed off): 22 passed; failed: drc, lvs; open: slack, clocks, electrical, levels, goals
+
+- drc and lvs: every layout item passed. They failed only because their
+  pending rows had nothing left to cover, and the rows are removed: the top's
+  GDS is clean against the deck and matches its netlist for the first time.
+- Passed besides: placement, size, design, structure, equiv, grid,
+  parasitics, corners, crossings, routing, macros, coverage, power, ir, bench,
+  gatesim, exceptions, constrained, sdc, rtl, mutants.
+- slack (open): setup is met in every mode and corner (+6.1 ps at SS). Hold
+  misses by 4.6 ps at FF in ``func`` and ``bist`` (6 endpoints,
+  ``prim_id[8]`` to ``u_primitive_queue/port_id[8]``), and by 75.1 ps in
+  ``shift`` at SS (17 endpoints; 29 at FF) on the register domain's inputs
+  from the ports: ``bist_start`` to ``u_bist_start_sync/sync_stage[0]``,
+  ``reg_wdata`` to ``request_clear``, and ``scan_in[5]``. The repair
+  constraints count these from a fixed offset, 42.6 ps after ``reg_clk`` at
+  the multiplexer, without the 5% derates that ``shift`` applies to about
+  450 ps of ``clk`` tree ahead of both launch and capture; ``bist_start`` was
+  left out of the new constraint, although it is sampled in the register
+  domain.
+- electrical (open): slew at SS up to 375.3 ps against 320 on 8 pins
+  (``scan_in_buffer_36``, ``place4978`` and write-ingress drivers on long
+  nets).
+- clocks (open): port register skew 62.6 ps at SS against 44.4 (393 of
+  1,647 port registers; ``u_fetch_crossbar`` lane registers at up to 536 ps
+  against a mean of 474 ps), 48.2 ps at TT and 49.3 ps at FF; clock slew at TT
+  81.3 ps on one pin (``u_chunk_allocator/error_set[3]``).
+- levels (open): the partition's run is not PASS (its clocks check); goals
+  (open): the bench's write rate, 99% against 100%.
+
+A slew step after the ECO stage (``flow/eco_slew.tcl``: ``repair_design`` on
+the extracted parasitics, legalization of the new cells only, a local route)
+was tried on the third try's database with three threads: it resized 12 cells
+and added 6 buffers on 28 nets. Its detailed route stopped once on DRT-1231
+(no access point on an untouched scan-enable pin), went on after that net's
+wires were destroyed, and had not converged (513 violations after its first
+iteration) when it was stopped to free the cores. A shift-hold repair that read
+``shift.sdc`` in the same session was tried on the fourth try's database
+without routing and taken out: under ``shift.sdc`` with both corners loaded,
+the flow's session read -507.9 ps of hold, against sign-off's -75.1 ps, and
+227 endpoints kept failing after 1,333 buffers. That difference is not
+explained.
+
+``make eco-top FLOW_CORES=6`` (the ECO stage and then the slew step) was
+started on this database: the ECO stage's timing read setup +20.4 ps and hold
+-13.3 ps on the flow's extraction, removed no hold buffer, added 173 hold
+buffers and swapped 4 cells to LVT (setup +15.2 ps, hold +6.0 ps), and
+rerouted 320 nets; its detailed route was at 266 violations after its third
+iteration when these records were written.

@@ -12,15 +12,17 @@ levels.
 
 ![Routed partition attribute_bank, fourth pass](runs/attribute_bank_route_fourth.png)
 
-The design is **not signed off**. The partition was built by `make
-abstract-bank` from the committed files through every stage, the ECO stage
-and its views (3 h 41 min, `runs/bank_route_fourth.rst`), and its whole
-`signoff` run passed 25 checks with setup +0.6 ps and hold +2.6 ps; only its
-clocks check is open. The top's third try routed to zero router violations
-by ORFS steps called by hand on the previous partition views; a partial
-sign-off of it is in `runs/top_route.rst`. The open items are listed in
-`signoff/pending` and below. The RTL is frozen at its content of commit
-92416ae (specification, RTL freeze).
+The design is **not signed off**. Both levels were built by `make` from the
+committed files: the partition through its ECO stage and views (`make
+abstract-bank`, 3 h 41 min, `runs/bank_route_fourth.rst`), and the top on
+those views to GDS (`make route-top`, 3 h 19 min on 12 threads,
+`runs/top_route.rst`, fourth try). The partition's whole `signoff` run passed
+25 checks with only clocks open. The top's whole run, on its database before
+the ECO stage, passed 22 checks, DRC and LVS among them, with setup met; hold
+(4.6 ps at FF, 75.1 ps in scan shift), clocks, electrical, levels and the
+bench's write rate are open. The open items are listed in `signoff/pending`
+and below. The RTL is frozen at its content of commit 92416ae
+(specification, RTL freeze).
 
 ## Targets
 
@@ -31,43 +33,48 @@ sign-off of it is in `runs/top_route.rst`. The open items are listed in
 | Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit bf8992e |
 | March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, commit bf8992e |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
-| SLVT share of cells | at most 25% | 0% at both levels | first synthesis, `runs/synthesis_cells.rst` |
-| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | placement, flow of f0720a6 (partition) and c8cfd21 (top) |
-| Placed cells | about 104,000 | 131,890 (4 x 26,665 + 25,230) | placement, flow of f0720a6 (partition) and c8cfd21 (top) |
+| SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
+| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
+| Placed cells | about 104,000 | 161,549 routed standard cells with tree and repair buffers (4 x 32,457 + 31,721 counted by the targets script) | routed layouts built by make, `runs/targets.rst` |
 | Setup WNS at SS, partition | 0 | +0.6 ps | `runs/bank_route_fourth.rst` (flow 819070e) |
 | Hold WNS, partition | 0 | +2.6 ps | `runs/bank_route_fourth.rst` |
-| Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_third.rst` |
-| Partition utilization | 54% | 52.9% placed | `runs/bank_route_third.rst` |
+| Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fourth.rst` |
+| Partition utilization | 54% | 52.9% placed, 55.71% routed | `runs/bank_route_fourth.rst`, `runs/targets.rst` |
 | Clock slew at TT | 60 ps | partition 92.1 ps on 83 pins (open) | `runs/bank_route_fourth.rst` |
 | Port register skew, partition | 44.4 ps | 46.8 ps on one register (open) | `runs/bank_route_fourth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -1.3 ps, 5 table-macro inputs (open) | `runs/top_route.rst` (flow c8cfd21) |
-| Top hold | 0 | -10.7 ps at SS in `func`; -489 ps in `shift` on the register-domain chain (open) | `runs/top_route.rst` |
-| Top static IR drop | 1.5% share | 2.53% VDD, 2.43% VSS (open) | `runs/top_route.rst` |
-| Top routing, LVS | clean | 21 router faults, 6 shorts at the pin edges (open) | `runs/top_route.rst` |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | top 201.5 ps (partition clock pins) to 640.5 ps (top registers), partition 214.9 to 364.9 ps below its pin (open) | `runs/top_route.rst`, `runs/bank_route_third.rst` |
+| Top setup WNS at SS | 0 | +6.1 ps | `runs/top_route.rst`, fourth try (flow 366e7ff) |
+| Top hold | 0 | -4.6 ps at FF in `func`; -75.1 ps in `shift` on 17 register-domain inputs (open) | `runs/top_route.rst`, fourth try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, fourth try |
+| Top slew | 320 ps | 375.3 ps on 8 pins at SS (open) | `runs/top_route.rst`, fourth try |
+| Port register skew, top | 44.4 ps | 62.6 ps at SS (open) | `runs/top_route.rst`, fourth try |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 583.2 ps over both levels, skew 148.1 ps with the partitions' SRAM clock pins (open); `reg_clk` 105.4 ps, skew 2.8 ps | `runs/targets.rst` |
+| Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst` |
+| Flat timing, both levels | no negative slack | setup -8.2 ps at SS, hold -5.0 ps at FF, -66.5 ps in `shift` (open) | `runs/targets.rst` |
 
 ## What is open
 
-The partition's third routed pass has no router violation, and its whole
-`signoff` run passed DRC, LVS, equivalence, gate simulation, coverage,
-mutants, crossings, power, the 0.5% drop share, electrical and the constraint
-checks. It fails setup by 87.3 ps on the write inputs, whose registers sit on
-the ungated tree about 40 ps before the mean that the port budgets count
-from and carry hold buffers; hold in `shift` by 8.1 ps on one scan input;
-clock slew at TT on 45 pins; and the skew of one port register. The flow
-balances the ungated branch to the mean on placement estimates after the
-tree, and the next pass needs that balance on routed parasitics. The ECO stage
-(`make eco-bank`) was started on this pass and stopped: its detailed route
-did not stay local to the 79 changed nets. The top's whole run passed the
-bench, equivalence, gate simulation, mutants, power, crossings and the
-constraint checks; it misses the 1.5% drop share, hold (worst in `shift` on
-the register-domain chain, which the repair constraints never saw on `clk`),
-port-register skew, 21 router faults at the write port's pins, and the RTL
-comparison, where two-dimensional registers found no partner by name
-(`runs/top_route.rst`). The bench's write rate is 99% against 100%. The
-project's own checks are listed below with their results in
-`runs/scan_sim.rst` and `runs/targets.rst`.
+- Top hold in scan shift, -75.1 ps on the register domain's inputs from the
+  ports (`bist_start`, `reg_wdata`, `scan_in[5]`). The repair constraints
+  time them from a fixed offset without the derates that `shift` applies to
+  the `clk` tree ahead of launch and capture, and leave `bist_start` out.
+  A repair that read the shift constraints in the flow's session was tried and
+  taken out: that session read -507.9 ps where sign-off reads -75.1 ps, which
+  is not explained.
+- Top hold in `func` at FF, -4.6 ps on 6 endpoints, and slew on 8 pins: the
+  ECO stage and the slew step (`make eco-top`) were running when these
+  records were written, so neither has a sign-off run.
+- Clocks at both levels: port register skew at the top (62.6 ps against
+  44.4) and in the partition (one register, 46.8 ps), clock slew at TT
+  (partition 92.1 ps on 83 pins, top 81.3 ps on one pin), and the skew over
+  both levels with the partitions' SRAM clock pins (148.1 ps against 100).
+- SRAM setup margin against 45 ps: the partition's write inputs 5.8 ps, the
+  table's inputs -1.5 ps and outputs 22.1 ps (`runs/targets.rst`).
+- Flat timing: setup -8.2 ps at SS into a partition, hold -5.0 ps at FF.
+- The bench's write rate, 99% against 100%.
+- Placed cells, 161,549 routed standard cells against the plan's 104,000.
+- `make signoff` and `make views` have not run end to end; the hours below
+  come from their stages' runs.
 
 ## Tools
 
@@ -97,15 +104,18 @@ Debian package `rumur`.
 | `make targets` | SLVT share, insertion and skew, SRAM path slack, utilization, aspect, channels, chains, placed cells, static drop |
 
 Each project check has a `-demo` target that passes only when the check fails
-on a broken input. On 8 threads the partition took about 2.5 minutes to
-synthesize, 2.5 to floorplan, 9 to place, 6 for the tree, 26 for global
-routing, 137 for detailed routing and 4 for fill and the final report in its
-third pass, with the machine loaded by the top's run beside it (detailed
-routing took 60 minutes alone in the second pass); its whole `signoff` run took
-21 minutes on 6 threads. `make abstract-bank` ran end to end for the first time in 3 h 41 min on 8
-threads beside other runs (detailed routing 2 h, ECO stage 57 min). `make
-signoff` and `make views` have not yet been run end to end; their measured
-hours are open.
+on a broken input. Measured by stage, each beside other runs: `make
+abstract-bank` took 3 h 41 min on 8 threads (detailed routing 2 h, the ECO
+stage 57 min, three views a few minutes); `make route-top` took 3 h 19 min on
+12 threads (synthesis 1 min, floorplan and placement 13 min, tree 16 min,
+global routing 10 min, detailed routing 2 h 31 min, final report and GDS
+5 min); the top's whole `signoff` run took 74 minutes on 6 threads (DRC most
+of it), the partition's 21 minutes; flat timing took about 45 minutes. `make
+signoff` runs these in sequence with the top's ECO stage (not yet timed end to
+end); from these stages, an estimate and not a measurement, it needs about 9 to
+10 hours on this machine; `make views` adds
+three timing views a level, a few minutes each. Neither has been run end to
+end.
 
 ## Documents
 
