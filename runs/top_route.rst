@@ -377,8 +377,13 @@ the flow's session read -507.9 ps of hold, against sign-off's -75.1 ps, and
 explained.
 
 ``make eco-top FLOW_CORES=6`` (the ECO stage and then the slew step) was
-started on this database: the ECO stage's timing read setup +20.4 ps and hold
--13.3 ps on the flow's extraction, removed no hold buffer, added 173 hold
+started on this database. The ECO stage's timing read setup +20.4 ps and hold
+-13.3 ps on the flow's extraction; it removed no hold buffer, added 173 hold
 buffers and swapped 4 cells to LVT (setup +15.2 ps, hold +6.0 ps), and
-rerouted 320 nets; its detailed route was at 266 violations after its third
-iteration when these records were written.
+rerouted 320 nets. Its detailed route converged in five iterations (843,
+280, 266, 16, 0 violations), and its final report read setup +9.1 ps at SS
+and hold +3.2 ps at FF. The stage took 1 h 37 min on 6 threads beside the
+sign-off run. The slew step then stopped at once: it read ``6_final.sdc``,
+which the final report does not write (a later ORFS copy step does). It now
+reads the ECO stage's ``6_1_fill.sdc``, but it has not been run again, so the
+ECO stage's database has no GDS and no sign-off run yet.

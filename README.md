@@ -61,9 +61,11 @@ and below. The RTL is frozen at its content of commit 92416ae
   A repair that read the shift constraints in the flow's session was tried and
   taken out: that session read -507.9 ps where sign-off reads -75.1 ps, which
   is not explained.
-- Top hold in `func` at FF, -4.6 ps on 6 endpoints, and slew on 8 pins: the
-  ECO stage and the slew step (`make eco-top`) were running when these
-  records were written, so neither has a sign-off run.
+- Top hold in `func` at FF, -4.6 ps on 6 endpoints, and slew on 8 pins. The
+  top's ECO stage routed to zero violations (flow's figures: setup +9.1 ps,
+  hold +3.2 ps). The slew step after it stopped on a missing constraints
+  file and was fixed but not run again, so `make eco-top` has not finished
+  and the ECO'd top has no GDS or sign-off run.
 - Clocks at both levels: port register skew at the top (62.6 ps against
   44.4) and in the partition (one register, 46.8 ps), clock slew at TT
   (partition 92.1 ps on 83 pins, top 81.3 ps on one pin), and the skew over
