@@ -382,7 +382,7 @@ started on this database. The ECO stage's timing read setup +20.4 ps and hold
 buffers and swapped 4 cells to LVT (setup +15.2 ps, hold +6.0 ps), and
 rerouted 320 nets. Its detailed route converged in five iterations (843,
 280, 266, 16, 0 violations), and its final report read setup +9.1 ps at SS
-and hold +3.2 ps at FF. The stage took 1 h 37 min on 6 threads beside the
+and hold +3.2 ps at FF. The stage took about 1 h 40 min on 6 threads beside the
 sign-off run. The slew step then stopped at once: it read ``6_final.sdc``,
 which the final report does not write (a later ORFS copy step does). It now
 reads the ECO stage's ``6_1_fill.sdc``, but it has not been run again, so the
