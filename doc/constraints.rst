@@ -20,10 +20,17 @@ from ``scan_in[5]`` into that domain's chain is a crossing with no hold check;
 the second routed try missed hold in ``shift`` by 489 ps there. Once the tree
 is built and the top's clock tree step has balanced the clock multiplexer's
 ``clk`` input, ``flow.sdc`` times ``scan_in[5]`` from ``reg_clk`` at the
-multiplexer's ``reg_clk`` input (``-reference_pin``), later by the mean ``clk``
-arrival less ``clk``'s arrival at the multiplexer's ``clk`` input, the smaller
-of the two corners' figures. That puts the launch where ``shift`` puts it
-against the register domain's tree, so hold repair sees the shift path. The
+multiplexer's ``reg_clk`` input (``-reference_pin``), later by an offset that
+puts launch and capture where ``shift`` puts them. ``shift`` launches at the
+early ``clk`` arrival at the reference register of the port budgets and
+captures at the late ``clk`` arrival through the multiplexer's ``clk`` input,
+both under its 5% derates, so the offset is that early arrival less the late
+arrival at the ``clk`` input, plus the spread between the late and early
+``reg_clk`` arrivals at the ``reg_clk`` input, the smaller of the two corners'
+figures. Hold repair then sees the shift path. The fourth routed try used the
+mean ``clk`` arrival less the ``clk`` input's arrival, without the derates on
+the roughly 450 ps of ``clk`` tree ahead of launch and capture, and missed hold
+in ``shift`` by 75.1 ps at SS on these inputs. The
 register port's data inputs (``reg_req``, ``reg_write``, ``reg_addr``,
 ``reg_wdata``) count from the same point, with ``func``'s 4 ns budget for
 setup: ``shift`` launches them at the ``clk`` mean into the register domain
@@ -34,7 +41,14 @@ the new one replaces it on the same clock. OpenSTA can't replace an input
 delay with a reference pin on another clock, so ``scan_in[5]`` is left out of
 the ``clk`` delay that ``flow.sdc`` gives the other scan inputs. On the third try's tree database (placement parasitics)
 this constraint read -43.6 ps of hold at FF on ``reg_write``, which the
-tree step's hold repair now sees. Timing views must be
+tree step's hold repair now sees. ``bist_start`` is sampled by a ``clk``
+synchronizer: ``func`` counts it from ``reg_clk`` and leaves its hold to
+``clk`` unchecked, while ``shift`` counts it from the ``clk`` mean with no
+hold exception, and the fourth routed try missed hold there. Once the tree is
+built, ``flow.sdc`` adds a ``clk`` launch to it at the reference register
+(``-add_delay``, 0 ps for both limits), so that hold repair sees that path;
+its setup stays bound by the ``reg_clk`` budget and the 4,888.8 ps maximum
+delay of ``func.sdc``. Timing views must be
 written from ``views.sdc``. It holds no mode pin, so the view keeps the
 functional, memory test and scan arcs, and it sets no driver on the clock
 pins, because ``write_timing_model`` would add that cell's delay to every arc.
