@@ -101,3 +101,65 @@ from 65.5 to 46.8 ps. The figures are in ``runs/signoff.csv``.
 Not run on this pass: the scan shift simulation and the target script, which
 read both levels' final netlists, since the top has not yet been built on
 this partition.
+
+Rebuild on a new machine, 14 threads
+------------------------------------
+
+The build machine was replaced between sessions, which emptied the build
+folder. ``make abstract-bank FLOW_CORES=14`` rebuilt the partition from the
+committed files of commit ``536aa19``, whose partition inputs (RTL, flow,
+constraints, ECO stage) are those of ``819070e`` above, from synthesis to
+the three timing views in 1 h 15 min, with a three-thread top trial beside it
+for about 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 0.8 min
+     - as above
+   * - floorplan and placement
+     - 5 min
+     - as above
+   * - clock tree and repair
+     - 2.9 min
+     - 4,141 hold buffers, as above
+   * - global route and repair
+     - 7.5 min
+     - no overflow, 890 hold buffers, as above
+   * - detailed route
+     - 34.5 min
+     - violations 21,853, 5,958, 5,323, 250, 6, 2, 1, 1, 0, as above
+   * - fill, final report, GDS, picture
+     - 3 min
+     - the layout picture is byte for byte the fourth pass's
+   * - ECO stage
+     - 17.7 min
+     - the same edits as above (8 hold buffers removed, 90 added, 37 cells
+       to LVT, 183 nets rerouted); its detailed route took 999, 180, 133, 6,
+       3, 3 and 0 violations
+   * - ECO final report, GDS, three timing views
+     - 3.5 min
+     - mean register latency 252.9 ps at SS
+
+The routed database before the ECO stage repeats the fourth pass at 14
+threads as at 8: the same repairs and the same violation counts in every
+detailed-route iteration. Only the ECO stage's local route took a different
+course (999 against 1,030 violations after its first iteration). Most of the
+time saved lay in detailed routing: 34.5 min here on 14 threads with no
+other run, against 2 h on 8 threads beside a top trial and CI.
+
+``signoff run signoff/attribute_bank.toml -j 4 --record`` on this database
+took 15 minutes beside the top's placement and clock tree::
+
+   SIGNOFF OPEN attribute_bank (not signed off): 26 passed; open: clocks
+
+Setup slack at SS is +2.2 ps and hold +2.5 ps. The clocks check fails only
+under its pending row: port register ``u_march_engine/bist_fail[3]`` 46.8 ps
+before the mean at SS (limit 44.4) and clock slew at TT 92.1 ps on 83 of
+5,738 pins (limit 60), in ``func`` and ``bist``, and the slew in ``shift``.
+The verdict is OPEN rather than FAIL because no pending row is left without
+a failure under it. The figures are in ``runs/signoff.csv``.

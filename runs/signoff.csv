@@ -10,13 +10,13 @@ attribute_bank,core_area_um2,19410.1
 attribute_bank,die_area_um2,20020
 attribute_bank,excepted_endpoints,0
 attribute_bank,exceptions,8
-attribute_bank,hold_slack_ns,0.00259
+attribute_bank,hold_slack_ns,0.00247
 attribute_bank,period_ns,0.8888
-attribute_bank,power_mw,37.0649
-attribute_bank,setup_slack_ns,0.000586
+attribute_bank,power_mw,37.0648
+attribute_bank,setup_slack_ns,0.002215
 attribute_bank,synth_cells,25304
 attribute_bank,timed_endpoints,36575
-attribute_bank,wire_length_um,390098
+attribute_bank,wire_length_um,390100
 phonolite_mac,bench_fetch_latency_cycles,6
 phonolite_mac,bench_fetch_rate_pct,100
 phonolite_mac,bench_march_cycles,2585
