@@ -1,4 +1,5 @@
-# slew repair on a routed level (the top uses it), after the common ECO stage and its final report
+# input port buffers and slew repair on a routed level (the top uses it), after the common ECO stage
+# and its final report
 # the third routed try came out of routing with 8 pins over the 320 ps slew limit at SS, all on
 # long nets at the top (write-ingress inverters driving partition write_data pins over about
 # 150 um, a port's net to its input buffer, one scan input buffer), which global routing's
@@ -6,6 +7,7 @@
 # parasitics of the routed database and buffers or resizes only the nets that miss the margin
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source $::env(FLOW_DIR)/route_retry.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
 read_db $source_dir/6_final.odb
 # the flow's cell list, which the ORFS steps apply when they load a design and this script must
@@ -29,8 +31,64 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# input port buffers moved to their pins
+# the fifth try came out of routing with setup -29.3 ps at SS from write_meshlet[1] to write_ready
+# and 29 more endpoints behind the same port: the port's buffer stood 128 um from its pin, among
+# its loads, so the port's own driver (BUFx2, as the constraints give every input) drove 34 fF of
+# wire in 140 ps; 24 input ports had their buffer over 60 um away. With the buffer at the pin, a
+# trial on that database (placement parasitics for every net) read +21.8 ps there, while hold
+# through the port fell by 20 ps and through the table's fetch_prim inputs by up to 13 ps, so only
+# ports that miss the flow's 30 ps setup margin and keep 30 ps of hold are moved (the slack at the
+# port, read before any edit: a path search through a port stopped the first trial of this step
+# with a segmentation fault)
+set core [$block getCoreArea]
+set moved_buffers {}
+set buffer_moves {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] != "INPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [$net getSigType] == "CLOCK" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  lassign [$buffer getLocation] x y
+  if { abs($x - $pin_x) + abs($y - $pin_y) <= 40 * [$block getDbUnitsPerMicron] } {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  set setup_slack [get_property $port slack_max]
+  set hold_slack [get_property $port slack_min]
+  if { ![string is double -strict $setup_slack] || ![string is double -strict $hold_slack] } {
+    continue
+  }
+  if { $setup_slack >= 30.0 || $hold_slack <= 30.0 } {
+    continue
+  }
+  set master [$buffer getMaster]
+  set new_x [expr { min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set new_y [expr { min(max($pin_y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  puts [format "eco slew: %s buffer %s to be moved %.0f um to its pin (setup %.1f ps, hold %.1f ps)" \
+    [$bterm getName] [$buffer getName] [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron]) }] \
+    $setup_slack $hold_slack]
+  lappend moved_buffers $buffer
+  lappend buffer_moves $buffer $new_x $new_y
+}
 remove_fillers
 global_route -start_incremental
+foreach {buffer new_x new_y} $buffer_moves {
+  $buffer setLocation $new_x $new_y
+}
+puts "eco slew: [llength $moved_buffers] input port buffers moved to their pins"
+
+
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # new and resized cells are legalized around the cells that stay
@@ -38,7 +96,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] } {
+  if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] && [lsearch -exact $moved_buffers $inst] < 0 } {
     if { [$inst getPlacementStatus] == "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -75,35 +133,8 @@ if { [llength $changed] == 0 } {
   }
   puts "eco slew: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  # the router can stop on a pin of a net that was not touched, with no access point for it
-  # (DRT-1231, seen on this step's first trial on a scan enable pin beside a resized cell): that
-  # net's wires are destroyed as well and the route is run again, at most three times
-  for { set attempt 0 } { 1 } { incr attempt } {
-    # the error's text names only its number, so the router's output is kept to find the pin
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_slew_drc.rpt -verbose 1 -droute_end_iter 24 } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    if { $attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
-      error "eco slew: detailed route stopped: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst == "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if { $inst == "NULL" } {
-      error "eco slew: no instance for the pin $pin_name of DRT-1231"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]] getNet]
-    puts "eco slew: pin $pin_name had no access point; net [$net getName] is routed again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # run again past DRT-1231 (flow/route_retry.tcl)
+  detailed_route_retrying "eco slew" -output_drc $::env(REPORTS_DIR)/6_eco_slew_drc.rpt -verbose 1 -droute_end_iter 24
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

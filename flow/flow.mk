@@ -46,7 +46,7 @@ digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phono
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
 digest_top_route = $(ROUTE_INPUTS) flow/phonolite_mac/route.mk constraints/phonolite_mac/flow.sdc
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
-digest_top_eco = $(ECO_INPUTS) flow/eco_slew.tcl
+digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_slew.tcl
 
 $(DIGESTS)/%: FORCE
 	@mkdir -p $(@D)
@@ -150,9 +150,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
 
 eco-top: $(TOP_FINAL)/6_final.gds
 
-# then a slew repair on the ECO stage's extracted parasitics, with its own final report
+# the shared ECO stage with its detailed route run again past DRT-1231, then input port buffers and
+# a slew repair on the ECO stage's extracted parasitics, with its own final report
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
-	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_top.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DIR=$(TOP_RESULTS)
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
 	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew \
