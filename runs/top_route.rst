@@ -387,3 +387,86 @@ sign-off run. The slew step then stopped at once: it read ``6_final.sdc``,
 which the final report does not write (a later ORFS copy step does). It now
 reads the ECO stage's ``6_1_fill.sdc``, but it has not been run again, so the
 ECO stage's database has no GDS and no sign-off run yet.
+
+Fifth try, built by make on a new machine
+-----------------------------------------
+
+The build machine was replaced between sessions. The partition was rebuilt
+first (``make abstract-bank FLOW_CORES=14``, `Partition route, fourth pass
+<bank_route_fourth.rst>`_, with the same routed database and views as the
+fourth pass). The top of RTL commit ``92416ae`` at 32 chunks was then built by
+``make views FLOW_CORES=14`` from the committed files of commit ``d4e5d93``,
+whose only change against the fourth try is in the repair constraints
+(``constraints/phonolite_mac/flow.sdc``, ``doc/constraints.rst``): the
+register domain's shift inputs count from an offset that takes the
+early launch and the late capture under ``shift``'s derates, and
+``bist_start`` is launched from ``clk`` as ``shift`` launches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 8 min
+     - 1,706 ports, 6 chains (``build/flow/phonolite_mac/scan_map.txt``)
+   * - clock tree and repair
+     - 9.2 min
+     - 5,461 hold buffers in the first repair; the shift clock step
+       bypassed 25 delay buffers and brought the register domain in
+       ``shift`` from 943.2 ps to 545.3 ps against a ``clk`` mean of 533.7
+       ps; ``scan_in[5]`` and the register port's inputs were then timed
+       1.6 ps after ``reg_clk`` at the multiplexer (9.5 ps at SS, 1.6 ps at
+       FF, against a single 42.6 ps before), and the second repair added 65
+       hold buffers; setup -45.2 ps on placement parasitics
+   * - global route and repair
+     - 4.9 min
+     - no overflow (M2 17.6%, M3 37.7%, M4 12.2%, M5 30.9%, M6 8.7%, M7
+       11.5%); setup -2.3 ps, hold -6.0 ps at the table's read address
+   * - detailed route
+     - 60 min
+     - 11,101, 1,850, 1,375, 77, 31 ... 3, 2, 1 violations; it stopped at
+       its iteration limit with one M7 spacing fault between
+       ``fetch_rsp_data[18]`` and VSS at the south edge (y = 0.3 um)
+   * - fill, final report, GDS, picture
+     - 3 min
+     - flow's extraction: setup -29.0 ps at SS (``write_meshlet[1]`` to
+       ``u_write_ingress/write_ready``), hold -6.3 ps at SS and -0.5 ps at
+       FF; static drop 1.06% (VDD) and 1.34% (VSS) at the top's cells
+
+The chain to the routed top took 1 h 45 min on 14 threads with no other run
+(``make`` started 22:14:41 and the base GDS was written at 23:40).
+
+.. image:: phonolite_mac_route_fifth.png
+   :width: 400
+
+A sign-off run of three checks on this database (``signoff run
+signoff/phonolite_mac.toml -j 3 -D variant=base --only
+slack,clocks,electrical``) read:
+
+- Hold in ``shift``: -6.3 ps at SS (a chunk allocator scan path), -3.0 ps at
+  TT and -6.6 ps at FF (``reg_req`` to ``u_register_port/reg_rdata[29]``, 21
+  endpoints, 60 ps in all), against -75.1 ps at SS on 17 register-domain
+  inputs in the fourth try. The new offset closes most of that miss; the
+  rest is left to the ECO stage.
+- Setup -29.3 ps at SS in ``func`` and ``bist`` on 30 endpoints, all behind
+  ``write_meshlet[1]``: the port's buffer stood 128 um from its pin among its
+  loads, so the port's own driver (``BUFx2``, as the constraints give every
+  input) drove 34 fF of wire in 140 ps. 24 input ports had their buffer over
+  60 um from the pin. A trial with the buffer at the pin (placement
+  parasitics for every net) read +21.8 ps there; hold through that port fell
+  by 20 ps, and through the table's ``fetch_prim`` inputs by up to 13 ps.
+- Hold in ``func`` -5.2 ps at FF (``fetch_prim[4]`` to the table's read
+  address, 9 endpoints) and -6.3 ps at SS; slew up to 363.3 ps at SS on 9
+  pins (write-ingress drivers, ``place4977``, ``scan_in_buffer_11``).
+
+The ECO stage then stopped ten minutes into its detailed route on DRT-1231
+(no access point on ``u_fetch_crossbar/g_lane[1].lane_register[106]/SI``, a
+pin of a net that the stage had not touched). The top's ECO stage now runs
+the shared stage through ``flow/eco_top.tcl``, which routes again past
+DRT-1231 with the retry that the slew step had (``flow/route_retry.tcl``),
+and the slew step first moves the buffers of input ports that miss 30 ps of
+setup and keep 30 ps of hold to their pins (on this database
+``write_meshlet[1]`` and ``write_meshlet[3]``). The partition's ECO stage is
+unchanged, so the partition was not rebuilt.
