@@ -133,8 +133,10 @@ if { [llength $changed] == 0 } {
   }
   puts "eco slew: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  # run again past DRT-1231 (flow/route_retry.tcl)
-  detailed_route_retrying "eco slew" -output_drc $::env(REPORTS_DIR)/6_eco_slew_drc.rpt -verbose 1 -droute_end_iter 24
+  # a pin without access point (DRT-1231) lists its net and stops this step, which make then runs
+  # again (flow/route_retry.tcl)
+  detailed_route_listing "eco slew" $::env(RESULTS_DIR)/6_eco_slew_reroute_nets.txt \
+    -output_drc $::env(REPORTS_DIR)/6_eco_slew_drc.rpt -verbose 1 -droute_end_iter 24
 }
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -150,14 +150,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
 
 eco-top: $(TOP_FINAL)/6_final.gds
 
-# the shared ECO stage with its detailed route run again past DRT-1231, then input port buffers and
-# a slew repair on the ECO stage's extracted parasitics, with its own final report
+# the shared ECO stage, then input port buffers and a slew repair on the ECO stage's extracted
+# parasitics, with its own final report; a step whose detailed route meets a pin without access
+# point (DRT-1231) lists that pin's net and stops, and runs again from its input with the listed
+# nets rerouted, at most four times (flow/route_retry.tcl)
+eco_run_listing = rm -f $(TOP_FINAL)/$(2); \
+	for attempt in 1 2 3 4; do \
+	  listed=$$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l); \
+	  $(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(3)_$$attempt ECO_SOURCE_DIR=$(4) && break; \
+	  if [ $$attempt -eq 4 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
+	done
+
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
-	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_top.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE_DIR=$(TOP_RESULTS)
+	mkdir -p $(TOP_FINAL)
+	$(call eco_run_listing,eco_top.tcl,6_eco_reroute_nets.txt,6_eco,$(TOP_RESULTS))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
-	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew \
-	  ECO_SOURCE_DIR=$(TOP_FINAL)
+	$(call eco_run_listing,eco_slew.tcl,6_eco_slew_reroute_nets.txt,6_eco_slew,$(TOP_FINAL))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 abstract-top: $(TOP_VIEWS)/phonolite_mac.lef

@@ -1,40 +1,58 @@
-# detailed_route on a routed database, run again past DRT-1231
+# detailed_route on a routed database, with DRT-1231 handled by a fresh run of the whole step
 # the router can stop on a pin of a net that an ECO did not touch, with no access point for it
 # (DRT-1231: seen on the slew step's first trial on a scan enable pin beside a resized cell, and in
-# the top's ECO stage of the fifth try, ten minutes in, on a fetch crossbar lane register's SI pin):
-# that net's wires are destroyed as well and the route is run again, at most three times
+# the top's ECO stage of the fifth try, ten minutes in, on a fetch crossbar lane register's SI pin)
+# a detailed route run again in the same session, with that net's wires destroyed, went past the
+# pin but stuck at 513 and 507 violations (M2 spacing between the gated clock nets' double-spaced
+# wires and the rails, on nets that the step had not touched), so the step instead lists the net
+# in a file and stops, and its make recipe runs the whole step again from its input database, where
+# the listed nets' wires are destroyed beside those that the edits touch
 # the error's text names only its number, so the router's output is kept to find the pin
-proc detailed_route_retrying { label args } {
+proc detailed_route_listing { label reroute_file args } {
   set block [ord::get_db_block]
-  for { set attempt 0 } { 1 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { ::route_retry::detailed_route_once {*}$args } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      return
+  if { [file exists $reroute_file] } {
+    set listed [open $reroute_file r]
+    foreach name [split [string trim [read $listed]] "\n"] {
+      if { $name == "" } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        error "$label: listed net $name is not in the design"
+      }
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$label: net $name, listed by an earlier run of this step, is routed again"
     }
-    if { $attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
-      error "$label: detailed route stopped: $message"
-    }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
-    set inst [$block findInst $inst_name]
-    if { $inst == "NULL" } {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if { $inst == "NULL" } {
-      error "$label: no instance for the pin $pin_name of DRT-1231"
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      error "$label: no net on the pin $pin_name of DRT-1231"
-    }
-    set net [$iterm getNet]
-    puts "$label: pin $pin_name had no access point; net [$net getName] is routed again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
+    close $listed
   }
+  utl::teeStringBegin
+  set failed [catch { ::route_retry::detailed_route_once {*}$args } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    return
+  }
+  if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
+    error "$label: detailed route stopped: $message"
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr { $slash - 1 }]]
+  set inst [$block findInst $inst_name]
+  if { $inst == "NULL" } {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if { $inst == "NULL" } {
+    error "$label: no instance for the pin $pin_name of DRT-1231"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr { $slash + 1 }] end]]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    error "$label: no net on the pin $pin_name of DRT-1231"
+  }
+  set listing [open $reroute_file a]
+  puts $listing [[$iterm getNet] getName]
+  close $listing
+  error "$label: pin $pin_name had no access point (DRT-1231); net [[$iterm getNet] getName] is listed in $reroute_file for the next run of this step"
 }
 
 namespace eval ::route_retry {}

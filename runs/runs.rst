@@ -212,3 +212,23 @@ figures before and after.
      - 0
      - 4,116 um2
      - `Top route <top_route.rst>`_
+   * - ``attribute_bank`` fourth pass rebuilt on 14 threads, new machine
+     - ``a767f60``, flow ``819070e`` (files of ``536aa19``)
+     - GDS after the ECO stage, views and a whole sign-off run
+     - +2.2 ps (sign-off)
+     - 0
+     - +2.5 ps (sign-off)
+     - 0
+     - 0
+     - 5,104 um2 (52.9% placed)
+     - `Partition route, fourth pass <bank_route_fourth.rst>`_
+   * - ``phonolite_mac`` fifth try, built by make on 14 threads
+     - ``92416ae``, flow ``d4e5d93``
+     - GDS before the ECO stage, three sign-off checks
+     - -29.3 ps (sign-off)
+     - -223.6 ps (sign-off)
+     - -6.3 ps at SS, -6.6 ps in ``shift`` at FF (sign-off)
+     - 0
+     - 1
+     - 
+     - `Top route <top_route.rst>`_
