@@ -224,11 +224,11 @@ figures before and after.
      - `Partition route, fourth pass <bank_route_fourth.rst>`_
    * - ``phonolite_mac`` fifth try, built by make on 14 threads
      - ``92416ae``, flow ``d4e5d93``
-     - GDS before the ECO stage, three sign-off checks
+     - GDS before the ECO stage and a whole sign-off run
      - -29.3 ps (sign-off)
      - -223.6 ps (sign-off)
      - -6.3 ps at SS, -6.6 ps in ``shift`` at FF (sign-off)
      - 0
      - 1
-     - 
+     - 4,154 um2 (sign-off)
      - `Top route <top_route.rst>`_

@@ -470,3 +470,43 @@ and the slew step first moves the buffers of input ports that miss 30 ps of
 setup and keep 30 ps of hold to their pins (on this database
 ``write_meshlet[1]`` and ``write_meshlet[3]``). The partition's ECO stage is
 unchanged, so the partition was not rebuilt.
+
+Sign-off of the fifth try (``signoff run signoff/phonolite_mac.toml -j 4
+-D variant=base --record``, the whole run on the database before the ECO
+stage, 54 minutes beside the ECO stage)::
+
+   SIGNOFF FAIL phonolite_mac (not signed off): 23 passed; failed: routing; open: slack, clocks, electrical, levels, goals
+
+- Passed: lock, placement, size, structure, design, equiv, grid, crossings,
+  lvs, macros, parasitics, corners, bench, coverage, power, ir, gatesim,
+  constrained, exceptions, sdc, rtl, mutants, drc (the deck on 216 of 1,080
+  windows, as it draws them).
+- routing (failed, now a pending row): the one M7 spacing fault between
+  ``fetch_rsp_data[18]`` and VSS at (191.06, 0.33) um that detailed routing
+  left at its iteration limit.
+- slack, electrical, clocks (open): as read above, with setup -29.3 ps, hold
+  -6.6 ps; port register skew 66.9 ps at SS against 44.4 (289 of 1,647
+  registers, ``u_fetch_crossbar`` lane 0 and 1 registers at up to 538.6 ps
+  against a mean of 471.6 ps), 50.8 ps at TT and 51.5 ps at FF; clock slew
+  at TT 120.8 ps on one pin (``u_write_ingress/group_blocked``).
+- levels and goals (open): the partition's run is OPEN on its clocks, and the
+  bench's write rate is 99% against 100%.
+
+Cause of the port register skew, read on the tree database with placement
+parasitics: the clock gates of fetch lanes 0 and 1 are fed through 14 delay
+buffers of their own (``u_fetch_crossbar/delaybuf_36_clk`` to ``_49``, about
+266 ps) and reach the gates at 560 ps against 503 ps for lane 2 and 477 ps
+for the primitive queue's gates; their 256 registers sit 63 ps after the
+``clk`` mean. Trimming that chain at the tree step, as the flow already
+trims the ungated trunk, is the next change; it has not been tried.
+
+ECO stage: the first make run (commit ``308c6cb``) went past DRT-1231 by
+routing again in the same session, and stuck at 507 violations for 20
+iterations (499 of them M2 spacing between the gated clock nets'
+double-spaced wires and the rails, on nets that it had not touched); it was
+stopped. From commit ``6558b90`` a step that meets DRT-1231 lists the net
+and stops, and make runs the step again from its input with the listed nets
+rerouted. Its second run met DRT-1231 on another pin
+(``u_chunk_allocator/g_meshlet[2].vertices_q[2]/SE``); the third run went
+past it (462, 254, 253, 2, 1, ... violations) and was still routing when
+this was written, so the ECO'd top has no sign-off run in this record.
