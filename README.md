@@ -12,17 +12,21 @@ levels.
 
 ![Routed partition attribute_bank, fourth pass](runs/attribute_bank_route_fourth.png)
 
-The design is **not signed off**. Both levels were built by `make` from the
-committed files: the partition through its ECO stage and views (`make
-abstract-bank`, 3 h 41 min, `runs/bank_route_fourth.rst`), and the top on
-those views to GDS (`make route-top`, 3 h 19 min on 12 threads,
-`runs/top_route.rst`, fourth try). The partition's whole `signoff` run passed
-25 checks with only clocks open. The top's whole run, on its database before
-the ECO stage, passed 22 checks, DRC and LVS among them, with setup met; hold
-(4.6 ps at FF, 75.1 ps in scan shift), clocks, electrical, levels and the
-bench's write rate are open. The open items are listed in `signoff/pending`
-and below. The RTL is frozen at its content of commit 92416ae
-(specification, RTL freeze).
+![Routed top phonolite_mac, fifth try, before its ECO stage](runs/phonolite_mac_route_fifth.png)
+
+The design is **not signed off**. On a new build machine both levels were
+built again by `make` from the committed files on 14 threads: the partition
+through its ECO stage and views (`make abstract-bank`, 1 h 15 min, the same
+routed database as its fourth pass, `runs/bank_route_fourth.rst`), and the top
+on those views to GDS (`make views`, 1 h 45 min to the routed database,
+`runs/top_route.rst`, fifth try). The partition's whole `signoff` run ended
+OPEN with 26 checks passed and only clocks open. The top's whole run, on its
+database before the ECO stage, passed 23 checks, DRC and LVS among them;
+routing (one M7 spacing fault), slack (setup -29.3 ps behind one port, hold
+-6.6 ps), clocks, electrical, levels and the bench's write rate are open. The
+top's ECO stage had not finished when this was written. The open items are
+listed in `signoff/pending` and below. The RTL is frozen at its content of
+commit 92416ae (specification, RTL freeze).
 
 ## Targets
 
@@ -36,47 +40,52 @@ and below. The RTL is frozen at its content of commit 92416ae
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 161,549 routed standard cells with tree and repair buffers (4 x 32,457 + 31,721 counted by the targets script) | routed layouts built by make, `runs/targets.rst` |
-| Setup WNS at SS, partition | 0 | +0.6 ps | `runs/bank_route_fourth.rst` (flow 819070e) |
-| Hold WNS, partition | 0 | +2.6 ps | `runs/bank_route_fourth.rst` |
+| Setup WNS at SS, partition | 0 | +2.2 ps | `runs/bank_route_fourth.rst`, rebuild (flow 819070e) |
+| Hold WNS, partition | 0 | +2.5 ps | `runs/bank_route_fourth.rst`, rebuild |
 | Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fourth.rst` |
 | Partition utilization | 54% | 52.9% placed, 55.71% routed | `runs/bank_route_fourth.rst`, `runs/targets.rst` |
 | Clock slew at TT | 60 ps | partition 92.1 ps on 83 pins (open) | `runs/bank_route_fourth.rst` |
 | Port register skew, partition | 44.4 ps | 46.8 ps on one register (open) | `runs/bank_route_fourth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | +6.1 ps | `runs/top_route.rst`, fourth try (flow 366e7ff) |
-| Top hold | 0 | -4.6 ps at FF in `func`; -75.1 ps in `shift` on 17 register-domain inputs (open) | `runs/top_route.rst`, fourth try |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, fourth try |
-| Top slew | 320 ps | 375.3 ps on 8 pins at SS (open) | `runs/top_route.rst`, fourth try |
-| Port register skew, top | 44.4 ps | 62.6 ps at SS (open) | `runs/top_route.rst`, fourth try |
+| Top setup WNS at SS | 0 | -29.3 ps on 30 endpoints behind `write_meshlet[1]` (open) | `runs/top_route.rst`, fifth try (flow d4e5d93) |
+| Top hold | 0 | -6.3 ps at SS, -5.2 ps at FF in `func`; -6.6 ps in `shift` at FF (open; was -75.1 ps) | `runs/top_route.rst`, fifth try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | DRC, LVS and IR pass; routing one M7 spacing fault (open) | `runs/top_route.rst`, fifth try |
+| Top slew | 320 ps | 363.3 ps on 9 pins at SS (open) | `runs/top_route.rst`, fifth try |
+| Port register skew, top | 44.4 ps | 66.9 ps at SS (open) | `runs/top_route.rst`, fifth try |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 583.2 ps over both levels, skew 148.1 ps with the partitions' SRAM clock pins (open); `reg_clk` 105.4 ps, skew 2.8 ps | `runs/targets.rst` |
 | Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst` |
 | Flat timing, both levels | no negative slack | setup -8.2 ps at SS, hold -5.0 ps at FF, -66.5 ps in `shift` (open) | `runs/targets.rst` |
 
 ## What is open
 
-- Top hold in scan shift, -75.1 ps on the register domain's inputs from the
-  ports (`bist_start`, `reg_wdata`, `scan_in[5]`). The repair constraints
-  time them from a fixed offset without the derates that `shift` applies to
-  the `clk` tree ahead of launch and capture, and leave `bist_start` out.
-  A repair that read the shift constraints in the flow's session was tried and
-  taken out: that session read -507.9 ps where sign-off reads -75.1 ps, which
-  is not explained.
-- Top hold in `func` at FF, -4.6 ps on 6 endpoints, and slew on 8 pins. The
-  top's ECO stage routed to zero violations (flow's figures: setup +9.1 ps,
-  hold +3.2 ps). The slew step after it stopped on a missing constraints
-  file and was fixed but not run again, so `make eco-top` has not finished
-  and the ECO'd top has no GDS or sign-off run.
-- Clocks at both levels: port register skew at the top (62.6 ps against
-  44.4) and in the partition (one register, 46.8 ps), clock slew at TT
-  (partition 92.1 ps on 83 pins, top 81.3 ps on one pin), and the skew over
-  both levels with the partitions' SRAM clock pins (148.1 ps against 100).
+- Top ECO stage: it stopped twice on DRT-1231 (a pin without access point
+  on a net it had not touched). A step that meets it now lists the net and
+  make runs the step again; the third run had gone past it and was routing
+  when this was written. A route run again in the same session had stuck
+  at 507 violations.
+- Top setup -29.3 ps behind `write_meshlet[1]`, whose input buffer stood
+  128 um from its pin. The ECO stage's slew step now moves such buffers to
+  their pins. It has not yet run on a finished ECO stage.
+- Top hold: -6.6 ps in `shift` and -6.3 ps in `func`, left to the ECO stage.
+  The new repair offset for the register domain's shift inputs took the
+  fourth try's -75.1 ps to -6.6 ps.
+- Top routing: one M7 spacing fault between `fetch_rsp_data[18]` and VSS at
+  the south edge, left at the router's iteration limit.
+- Clocks at both levels: port register skew at the top (66.9 ps against 44.4;
+  the gates of fetch lanes 0 and 1 are fed through 14 delay buffers of their
+  own, a cause found but not yet fixed) and in the partition (one register,
+  46.8 ps), clock slew at TT (partition 92.1 ps on 83 pins, top 120.8 ps on
+  one pin), and the skew over both levels with the partitions' SRAM clock
+  pins (148.1 ps against 100, fourth try).
 - SRAM setup margin against 45 ps: the partition's write inputs 5.8 ps, the
-  table's inputs -1.5 ps and outputs 22.1 ps (`runs/targets.rst`).
-- Flat timing: setup -8.2 ps at SS into a partition, hold -5.0 ps at FF.
+  table's inputs -1.5 ps and outputs 22.1 ps (fourth try, `runs/targets.rst`).
+- Flat timing, scan shift simulation and the target script were not run on
+  the fifth try, which has no ECO'd database yet. Their figures in the table
+  above are from the fourth try.
 - The bench's write rate, 99% against 100%.
 - Placed cells, 161,549 routed standard cells against the plan's 104,000.
-- `make signoff` and `make views` have not run end to end; the hours below
-  come from their stages' runs.
+- `make signoff` and `make views` have not yet run end to end in one
+  invocation. The hours below come from separate invocations of their stages.
 
 ## Tools
 
@@ -106,18 +115,19 @@ Debian package `rumur`.
 | `make targets` | SLVT share, insertion and skew, SRAM path slack, utilization, aspect, channels, chains, placed cells, static drop |
 
 Each project check has a `-demo` target that passes only when the check fails
-on a broken input. Measured by stage, each beside other runs: `make
-abstract-bank` took 3 h 41 min on 8 threads (detailed routing 2 h, the ECO
-stage 57 min, three views a few minutes); `make route-top` took 3 h 19 min on
-12 threads (synthesis 1 min, floorplan and placement 13 min, tree 16 min,
-global routing 10 min, detailed routing 2 h 31 min, final report and GDS
-5 min); the top's whole `signoff` run took 74 minutes on 6 threads (DRC most
-of it), the partition's 21 minutes; flat timing took about 45 minutes. `make
-signoff` runs these in sequence with the top's ECO stage (not yet timed end to
-end); from these stages, an estimate and not a measurement, it needs about 9 to
-10 hours on this machine; `make views` adds
-three timing views a level, a few minutes each. Neither has been run end to
-end.
+on a broken input. Measured on 14 threads on a new machine, with at most a
+four-thread sign-off run beside each stage: `make abstract-bank` took 1 h 15 min
+(detailed routing 34.5 min, the ECO stage 17.7 min, three views 3.5 min). The
+top took 1 h 45 min to its routed GDS (synthesis, floorplan and placement
+8 min, tree 9 min, global routing 5 min, detailed routing 60 min, final report
+and GDS 3 min). Each run of the top's ECO stage takes about 25 minutes. The
+partition's whole `signoff` run took 15 minutes on 4 threads and the top's
+54 minutes on 4 threads (DRC most of it). Flat timing took about 45 minutes on
+the fourth try. `make signoff` runs these in sequence. From these stages it
+should take about 5 hours on 14 threads. That figure is an estimate, not a
+measurement. `make views` adds three timing views a level, a few minutes each.
+Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
+only at a fixed count.
 
 ## Documents
 
