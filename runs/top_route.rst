@@ -506,7 +506,25 @@ iterations (499 of them M2 spacing between the gated clock nets'
 double-spaced wires and the rails, on nets that it had not touched); it was
 stopped. From commit ``6558b90`` a step that meets DRT-1231 lists the net
 and stops, and make runs the step again from its input with the listed nets
-rerouted. Its second run met DRT-1231 on another pin
-(``u_chunk_allocator/g_meshlet[2].vertices_q[2]/SE``); the third run went
-past it (462, 254, 253, 2, 1, ... violations) and was still routing when
-this was written, so the ECO'd top has no sign-off run in this record.
+rerouted. ``make views FLOW_CORES=14`` then took 1 h 37 min from the routed
+top to both levels' views in ``build/views``:
+
+- ECO stage, three runs (19, 20 and 27 minutes): each removed no hold
+  buffer, added 29 hold buffers and swapped 25 cells to LVT (flow's figures
+  setup -28.9 ps, hold +4.3 ps), and rerouted 58 nets. The first run stopped
+  on DRT-1231 at ``u_fetch_crossbar/g_lane[1].lane_register[106]/SI`` and the
+  second at ``u_chunk_allocator/g_meshlet[2].vertices_q[2]/SE``. The third
+  rerouted both nets and routed 462, 254, 253, 2 and then 1 violation to its
+  24-iteration limit.
+- Slew step (24 minutes): it moved the buffers of ``write_meshlet[1]``
+  (setup -29.0 ps) and ``write_meshlet[3]`` (+7.4 ps) 128 um to their pins,
+  and repair_design found 50 slew violations on the extracted parasitics. It
+  resized 21 cells and added 6 buffers on 29 nets (the write-ingress
+  inverters, ``scan_in_buffer_11``, ``place4977``). Its route went 705, 176,
+  172, 4 and then 1 to its limit.
+- Final report (flow's extraction): setup +15.2 ps at SS (the table's
+  ``wen_in``), hold +7.4 ps at SS and +1.3 ps at FF; static drop 1.06% (VDD)
+  and 1.35% (VSS). 32,340 standard cells besides 3,684 taps (10,189 repair
+  buffers, 3,973 scan flops). One router fault is left: an M6 short between
+  ``fetch_rsp_data[380]`` and ``fetch_rsp_data[18]`` at the south edge
+  (190.8, 0.08 um), at the pins beside the M7 fault of the routed database.
