@@ -528,3 +528,41 @@ top to both levels' views in ``build/views``:
   buffers, 3,973 scan flops). One router fault is left: an M6 short between
   ``fetch_rsp_data[380]`` and ``fetch_rsp_data[18]`` at the south edge
   (190.8, 0.08 um), at the pins beside the M7 fault of the routed database.
+
+Sign-off after the ECO stage (``signoff run signoff/phonolite_mac.toml -j 10
+--record``, the whole run on the final database, 21 minutes beside flat
+timing)::
+
+   SIGNOFF FAIL phonolite_mac (not signed off): 22 passed; failed: lvs, electrical; open: routing, slack, clocks, levels, goals
+
+- Passed: lock, placement, size, structure, design, equiv, parasitics,
+  corners, grid, crossings, bench, coverage, macros, power, ir, gatesim,
+  constrained, exceptions, sdc, rtl, mutants, drc.
+- electrical (failed only on its pending row): slew, capacitance and fanout
+  pass at every corner, so the slew step cleared the 9 pins; the row is
+  removed.
+- slack (open): setup is met in every mode and corner (+14.6 ps at SS, was
+  -29.3 ps). Hold misses by 3.7 ps at FF in ``func`` (``fetch_valid`` to the
+  table's read address, 3 endpoints), 2.3 ps in ``bist``, and 5.7 ps in
+  ``shift`` at FF (``reg_req`` to ``u_register_port/reg_rdata[29]``, 14
+  endpoints, 32 ps in all).
+- lvs (failed, now a pending row) and routing (open): the M6 short between
+  ``fetch_rsp_data[18]`` and ``fetch_rsp_data[380]`` at the south edge.
+- clocks (open): port register skew 65.9 ps at SS, 51.6 ps at TT, 52.2 ps
+  at FF; clock slew at TT 120.6 ps on ``u_write_ingress/group_blocked``.
+- levels and goals (open): as before the ECO stage.
+
+Flat timing on this database and the rebuilt partition (``make flat-timing
+CHECKS_THREADS=2``, 24 minutes beside the sign-off run)::
+
+    mode  corner  setup_wns_ps  hold_wns_ps  hold_violators  result
+    func      SS          1.01         8.00               0    PASS
+    func      FF        149.78        -3.11              12    FAIL
+    bist      FF        149.78        -3.11              12    FAIL
+   shift      SS        465.12         8.00               0    PASS
+   shift      FF        645.68        -3.11              13    FAIL
+
+Every mode passes setup. Hold misses by 3.11 ps at FF inside a partition
+(``bank_2/write_data_q[68]``), where the partition alone reads +2.5 ps. This
+is the 4 to 6 ps that flat timing reads worse than the block alone. The
+fourth try read setup -8.2 ps, hold -5.0 ps and -66.5 ps in ``shift``.
