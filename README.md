@@ -18,15 +18,16 @@ The design is **not signed off**. On a new build machine both levels were
 built again by `make` from the committed files on 14 threads: the partition
 through its ECO stage and views (`make abstract-bank`, 1 h 15 min, the same
 routed database as its fourth pass, `runs/bank_route_fourth.rst`), and the top
-on those views to GDS (`make views`, 1 h 45 min to the routed database,
+on those views through its ECO stage to both levels' hand-off views (`make
+views`, 1 h 45 min to the routed top and 1 h 37 min from there,
 `runs/top_route.rst`, fifth try). The partition's whole `signoff` run ended
-OPEN with 26 checks passed and only clocks open. The top's whole run, on its
-database before the ECO stage, passed 23 checks, DRC and LVS among them;
-routing (one M7 spacing fault), slack (setup -29.3 ps behind one port, hold
--6.6 ps), clocks, electrical, levels and the bench's write rate are open. The
-top's ECO stage had not finished when this was written. The open items are
-listed in `signoff/pending` and below. The RTL is frozen at its content of
-commit 92416ae (specification, RTL freeze).
+OPEN with 26 checks passed and only clocks open. The top's whole run on its
+final database passed 22 checks, DRC among them, with setup met (+14.6 ps).
+Hold (-5.7 ps at FF), one M6 short between two `fetch_rsp_data` pins (LVS and
+routing), clocks, levels and the bench's write rate are open. Flat timing over
+both levels meets setup in every mode and misses hold by 3.1 ps at FF. The
+open items are listed in `signoff/pending` and below. The RTL is frozen at its
+content of commit 92416ae (specification, RTL freeze).
 
 ## Targets
 
@@ -47,30 +48,28 @@ commit 92416ae (specification, RTL freeze).
 | Clock slew at TT | 60 ps | partition 92.1 ps on 83 pins (open) | `runs/bank_route_fourth.rst` |
 | Port register skew, partition | 44.4 ps | 46.8 ps on one register (open) | `runs/bank_route_fourth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -29.3 ps on 30 endpoints behind `write_meshlet[1]` (open) | `runs/top_route.rst`, fifth try (flow d4e5d93) |
-| Top hold | 0 | -6.3 ps at SS, -5.2 ps at FF in `func`; -6.6 ps in `shift` at FF (open; was -75.1 ps) | `runs/top_route.rst`, fifth try |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | DRC, LVS and IR pass; routing one M7 spacing fault (open) | `runs/top_route.rst`, fifth try |
-| Top slew | 320 ps | 363.3 ps on 9 pins at SS (open) | `runs/top_route.rst`, fifth try |
-| Port register skew, top | 44.4 ps | 66.9 ps at SS (open) | `runs/top_route.rst`, fifth try |
+| Top setup WNS at SS | 0 | +14.6 ps | `runs/top_route.rst`, fifth try after the ECO stage (flow 6558b90) |
+| Top hold | 0 | -3.7 ps at FF in `func`, -5.7 ps in `shift` at FF (open; was -75.1 ps) | `runs/top_route.rst`, fifth try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | DRC and IR pass; one M6 short between `fetch_rsp_data[18]` and `[380]` fails LVS and routing (open) | `runs/top_route.rst`, fifth try |
+| Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, fifth try |
+| Port register skew, top | 44.4 ps | 65.9 ps at SS (open) | `runs/top_route.rst`, fifth try |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 583.2 ps over both levels, skew 148.1 ps with the partitions' SRAM clock pins (open); `reg_clk` 105.4 ps, skew 2.8 ps | `runs/targets.rst` |
 | Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst` |
-| Flat timing, both levels | no negative slack | setup -8.2 ps at SS, hold -5.0 ps at FF, -66.5 ps in `shift` (open) | `runs/targets.rst` |
+| Flat timing, both levels | no negative slack | setup met in every mode (+1.0 ps at SS), hold -3.1 ps at FF inside `bank_2` (open) | `runs/top_route.rst`, fifth try |
 
 ## What is open
 
-- Top ECO stage: it stopped twice on DRT-1231 (a pin without access point
-  on a net it had not touched). A step that meets it now lists the net and
-  make runs the step again; the third run had gone past it and was routing
-  when this was written. A route run again in the same session had stuck
-  at 507 violations.
-- Top setup -29.3 ps behind `write_meshlet[1]`, whose input buffer stood
-  128 um from its pin. The ECO stage's slew step now moves such buffers to
-  their pins. It has not yet run on a finished ECO stage.
-- Top hold: -6.6 ps in `shift` and -6.3 ps in `func`, left to the ECO stage.
-  The new repair offset for the register domain's shift inputs took the
-  fourth try's -75.1 ps to -6.6 ps.
-- Top routing: one M7 spacing fault between `fetch_rsp_data[18]` and VSS at
-  the south edge, left at the router's iteration limit.
+- Top hold: -3.7 ps at FF in `func` (`fetch_valid` to the table's read
+  address) and -5.7 ps in `shift` at FF (`reg_req` to the register port, 14
+  endpoints). The new repair offset for the register domain's shift inputs
+  took the fourth try's -75.1 ps to -6.6 ps, and the ECO stage took it to
+  -5.7 ps. Flat timing misses hold by 3.1 ps at FF inside a partition.
+- Top routing and LVS: one M6 short between `fetch_rsp_data[18]` and
+  `fetch_rsp_data[380]` at the south edge pins. The ECO stage's routes left it
+  at their iteration limit.
+- The top's ECO stage stopped twice on DRT-1231 (a pin without access point
+  on a net it had not touched). Each stop now lists the net, and make runs the
+  step again, which costs about 20 minutes a stop.
 - Clocks at both levels: port register skew at the top (66.9 ps against 44.4;
   the gates of fetch lanes 0 and 1 are fed through 14 delay buffers of their
   own, a cause found but not yet fixed) and in the partition (one register,
@@ -79,9 +78,9 @@ commit 92416ae (specification, RTL freeze).
   pins (148.1 ps against 100, fourth try).
 - SRAM setup margin against 45 ps: the partition's write inputs 5.8 ps, the
   table's inputs -1.5 ps and outputs 22.1 ps (fourth try, `runs/targets.rst`).
-- Flat timing, scan shift simulation and the target script were not run on
-  the fifth try, which has no ECO'd database yet. Their figures in the table
-  above are from the fourth try.
+- The scan shift simulation and the target script were started on the fifth
+  try at the end of this record's runs. Their rows in the table above are from
+  the fourth try where `runs/targets.rst` is named.
 - The bench's write rate, 99% against 100%.
 - Placed cells, 161,549 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
@@ -120,11 +119,14 @@ four-thread sign-off run beside each stage: `make abstract-bank` took 1 h 15 min
 (detailed routing 34.5 min, the ECO stage 17.7 min, three views 3.5 min). The
 top took 1 h 45 min to its routed GDS (synthesis, floorplan and placement
 8 min, tree 9 min, global routing 5 min, detailed routing 60 min, final report
-and GDS 3 min). Each run of the top's ECO stage takes about 25 minutes. The
-partition's whole `signoff` run took 15 minutes on 4 threads and the top's
-54 minutes on 4 threads (DRC most of it). Flat timing took about 45 minutes on
-the fourth try. `make signoff` runs these in sequence. From these stages it
-should take about 5 hours on 14 threads. That figure is an estimate, not a
+and GDS 3 min). `make views` then took 1 h 37 min from the routed top. That
+time covers three runs of the ECO stage (19, 20 and 27 minutes, two of them
+stopped by DRT-1231), the slew step (24 minutes), the final report, GDS and
+views. The partition's whole `signoff` run took 15 minutes on 4 threads. The
+top's run took 54 minutes on 4 threads before the ECO stage and 21 minutes on
+10 threads after it (DRC most of it). Flat timing took 24 minutes.
+`make signoff` runs these in sequence. From these stages it should take about
+5 to 5.5 hours on 14 threads. That figure is an estimate, not a
 measurement. `make views` adds three timing views a level, a few minutes each.
 Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
 only at a fixed count.
