@@ -471,3 +471,28 @@ Placed cells read 161,549 against the plan's 104,000 (informational: the
 routed databases' standard cells with the tree and repair buffers). The
 ``clk`` skew counts the partitions' SRAM clock pins, which their register
 tree clocks about 150 ps before the top's latest register.
+
+Targets and scan shift on the fifth try
+---------------------------------------
+
+``make targets CHECKS_THREADS=4`` (5 minutes) and ``make scan-sim`` (2.5
+minutes) were run on the final databases of the rebuilt partition and of the
+top's fifth try after its ECO stage (`Top route <top_route.rst>`_, fifth
+try). The scan shift simulation passed: 38 chains at the top in 896 shift
+cycles and 8 in each partition in 830, with no mismatch and no unknown.
+Targets: 6 of 30 rows fail::
+
+   FAIL insertion_delay phonolite_mac clk: 606.8 against 595.0 ps (latest u_write_ingress/lane_tail_lanes[2])
+   FAIL insertion_delay all clk: 606.8 against 595.0 ps
+   FAIL clock_skew all clk: 162.9 against 100.0 ps (444.0 to 606.8 ps, earliest bank_1/u_macro_port_3/u_sram/u_macro/clk)
+   FAIL sram_setup_slack attribute_bank input: 5.8 against 45.0 ps (worst bank_0/u_macro_port_3/u_sram/u_macro/wd_in[5])
+   FAIL sram_setup_slack phonolite_mac input: 1.0 against 45.0 ps (worst u_primitive_table/u_table_ram_2/u_macro/wen_in)
+   FAIL sram_setup_slack phonolite_mac output: 16.6 against 45.0 ps (worst u_primitive_table/u_table_ram_1/u_macro/rdata_out[20])
+
+Against the fourth try, the top's ``clk`` insertion rose from 583.2 to
+606.8 ps and now misses its 595 ps limit; the skew over both levels rose from
+148.1 to 162.9 ps. The table's input margin rose from -1.5 to 1.0 ps, and its
+output margin fell from 22.1 to 16.6 ps. Passed: SLVT share 0% at both
+levels, ``reg_clk`` insertion 104.2 ps with 3.2 ps of skew, static drop
+0.430% + 1.543% = 1.956% against 2%, and the rest as before. Placed cells
+read 162,192 against the plan's 104,000 (informational).
