@@ -40,7 +40,7 @@ content of commit 92416ae (specification, RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 161,549 routed standard cells with tree and repair buffers (4 x 32,457 + 31,721 counted by the targets script) | routed layouts built by make, `runs/targets.rst` |
+| Placed cells | about 104,000 | 162,192 routed standard cells with tree and repair buffers, counted by the targets script | `runs/targets.rst`, fifth try |
 | Setup WNS at SS, partition | 0 | +2.2 ps | `runs/bank_route_fourth.rst`, rebuild (flow 819070e) |
 | Hold WNS, partition | 0 | +2.5 ps | `runs/bank_route_fourth.rst`, rebuild |
 | Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fourth.rst` |
@@ -53,8 +53,8 @@ content of commit 92416ae (specification, RTL freeze).
 | Top DRC, LVS, routing, static IR drop | clean, 1.5% share | DRC and IR pass; one M6 short between `fetch_rsp_data[18]` and `[380]` fails LVS and routing (open) | `runs/top_route.rst`, fifth try |
 | Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, fifth try |
 | Port register skew, top | 44.4 ps | 65.9 ps at SS (open) | `runs/top_route.rst`, fifth try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 583.2 ps over both levels, skew 148.1 ps with the partitions' SRAM clock pins (open); `reg_clk` 105.4 ps, skew 2.8 ps | `runs/targets.rst` |
-| Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst` |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 606.8 ps over both levels (open), skew 162.9 ps with the partitions' SRAM clock pins (open); `reg_clk` 104.2 ps, skew 3.2 ps | `runs/targets.rst`, fifth try |
+| Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst`, fifth try |
 | Flat timing, both levels | no negative slack | setup met in every mode (+1.0 ps at SS), hold -3.1 ps at FF inside `bank_2` (open) | `runs/top_route.rst`, fifth try |
 
 ## What is open
@@ -75,12 +75,11 @@ content of commit 92416ae (specification, RTL freeze).
   own, a cause found but not yet fixed) and in the partition (one register,
   46.8 ps), clock slew at TT (partition 92.1 ps on 83 pins, top 120.8 ps on
   one pin), and the skew over both levels with the partitions' SRAM clock
-  pins (148.1 ps against 100, fourth try).
+  pins (162.9 ps against 100).
 - SRAM setup margin against 45 ps: the partition's write inputs 5.8 ps, the
-  table's inputs -1.5 ps and outputs 22.1 ps (fourth try, `runs/targets.rst`).
-- The scan shift simulation and the target script were started on the fifth
-  try at the end of this record's runs. Their rows in the table above are from
-  the fourth try where `runs/targets.rst` is named.
+  table's inputs 1.0 ps and outputs 16.6 ps (fifth try, `runs/targets.rst`).
+- The top's `clk` insertion delay, 606.8 ps against 595. It rose from 583.2 ps
+  in the fourth try.
 - The bench's write rate, 99% against 100%.
 - Placed cells, 161,549 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
