@@ -113,6 +113,141 @@ foreach name [lsort -unique $hold_removed_nets] {
   }
 }
 
+# clock sinks over the slew target
+# the partition's write-transpose leaves carry 30 registers over up to 50 um, and their far sinks
+# read up to 92 ps of clock slew at TT on the fourth pass (limit 60), about 7 ps below the slow
+# corner's; a leaf buffer whose sinks read over 60 ps at the slow corner gets a copy on its own
+# feed, and the two split the sinks by location, so that the registers keep their tree level;
+# registers hung on a net of the tree's upper levels get a buffer of their own beside them instead,
+# which also brings such a register, clocked a level early, nearer the mean
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if { [get_property $pin slew_max] > 60.0 } {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm != "NULL" && [$iterm getNet] != "NULL" } {
+      dict lappend clock_nets [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set clock_edits 0
+set clock_touched {}
+foreach {net_name hot_iterms} $clock_nets {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set sinks {}
+  set block_sink 0
+  set leaf [expr { [lsearch -exact $::env(CTS_BUF_LIST) [[$driver_inst getMaster] getName]] >= 0 }]
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] == $driver_inst } {
+      continue
+    }
+    lappend sinks $iterm
+    set sink_master [[$iterm getInst] getMaster]
+    if { [$sink_master isBlock] } {
+      set block_sink 1
+    }
+    if { [lsearch -exact $::env(CTS_BUF_LIST) [$sink_master getName]] >= 0 || [string match ICG* [$sink_master getName]] } {
+      set leaf 0
+    }
+  }
+  # macro and partition clock pins are balanced by the tree step alone
+  if { $block_sink } {
+    continue
+  }
+  if { $leaf } {
+    # two groups by location, seeded with the sink furthest from the driver and the one furthest from that
+    lassign [$driver_inst getLocation] x0 y0
+    set seed_a ""
+    set seed_b ""
+    foreach {seed from_x from_y} [list a $x0 $y0 b {} {}] {
+      if { $seed == "b" } {
+        lassign [[$seed_a getInst] getLocation] from_x from_y
+      }
+      set far -1
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr { abs($x - $from_x) + abs($y - $from_y) }]
+        if { $distance > $far } {
+          set far $distance
+          set seed_$seed $iterm
+        }
+      }
+    }
+    lassign [[$seed_a getInst] getLocation] ax ay
+    lassign [[$seed_b getInst] getLocation] bx by
+    for { set round 0 } { $round < 8 } { incr round } {
+      set group_a {}
+      set group_b {}
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        if { abs($x - $ax) + abs($y - $ay) <= abs($x - $bx) + abs($y - $by) } {
+          lappend group_a $iterm
+        } else {
+          lappend group_b $iterm
+        }
+      }
+      foreach group {a b} {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [set group_$group] {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set count [llength [set group_$group]]
+        if { $count > 0 } {
+          set ${group}x [expr { $sum_x / $count }]
+          set ${group}y [expr { $sum_y / $count }]
+        }
+      }
+    }
+    set moved $group_b
+    set driver_inst_location [list $ax $ay]
+    set copy_location [list $bx $by]
+  } else {
+    set moved $hot_iterms
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set driver_inst_location {}
+    set copy_location [list [expr { $sum_x / [llength $moved] }] [expr { $sum_y / [llength $moved] }]]
+  }
+  if { [llength $moved] == 0 || ($leaf && [llength $moved] == [llength $sinks]) } {
+    continue
+  }
+
+  set copy [odb::dbInst_create $block $master eco_clock_$clock_edits]
+  set copy_net [odb::dbNet_create $block eco_clock_net_$clock_edits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  if { $leaf } {
+    [$copy findITerm A] connect [[$driver_inst findITerm A] getNet]
+    $driver_inst setLocation {*}$driver_inst_location
+  } else {
+    [$copy findITerm A] connect $net
+  }
+  $copy setLocation {*}$copy_location
+  $copy setPlacementStatus PLACED
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  dict set clock_touched $net_name 1
+  puts [format "eco: clock net %s, %s, %d of %d sinks moved to eco_clock_%d" $net_name \
+    [expr { $leaf ? "leaf split" : "registers buffered" }] [llength $moved] [llength $sinks] $clock_edits]
+  incr clock_edits
+}
+puts "eco: $clock_edits clock nets split or buffered"
+
 # hold, with a delay buffer ahead of each endpoint short of 6 ps
 # flat timing reads hold inside a block up to 6 ps worse than the block alone
 set hold_buffers 0
@@ -168,10 +303,11 @@ puts "eco: $swaps cells swapped to LVT"
 report_worst_slack -max
 report_worst_slack -min
 
-# only new cells move in legalization
+# only new and moved cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [$inst getLocation] && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -195,8 +331,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# the nets around each removed hold buffer: the one that remains now reaches the buffer's loads
-foreach name $hold_removed_nets {
+# the nets around each removed hold buffer, where the one that remains now reaches the buffer's
+# loads, and the clock nets that gave sinks away
+foreach name [concat $hold_removed_nets [dict keys $clock_touched]] {
   set net [$block findNet $name]
   if { $net != "NULL" } {
     dict set touched $name $net
