@@ -248,12 +248,17 @@ foreach {net_name hot_iterms} $clock_nets {
 }
 puts "eco: $clock_edits clock nets split or buffered"
 
-# hold, with a delay buffer ahead of each endpoint short of 6 ps
-# flat timing reads hold inside a block up to 6 ps worse than the block alone
+# hold, with a delay buffer ahead of each endpoint short of the target
+# flat timing reads hold inside a block up to 6 ps worse than the block alone; a level may set its
+# own target in ::eco_hold_target
+set hold_target 6
+if { [info exists ::eco_hold_target] } {
+  set hold_target $::eco_hold_target
+}
 set hold_buffers 0
 for { set pass 0 } { $pass < 4 } { incr pass } {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 6] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
     lappend endpoints [get_property $path endpoint]
   }
   if { [llength $endpoints] == 0 } {
