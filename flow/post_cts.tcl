@@ -164,9 +164,11 @@ foreach pin [all_registers -clock_pins] {
     }
   }
 }
+# the tree builder names a delay buffer that it places inside a module with the module's path
+# (u_fetch_crossbar/delaybuf_36_clk), so the names are matched after any path
 set trunk_delays {}
 foreach name [dict keys $ungated_ancestors] {
-  if { [string match delaybuf_* $name] && ![dict exists $gated_ancestors $name] } {
+  if { [regexp {(^|/)delaybuf_[0-9]+_} $name] && ![dict exists $gated_ancestors $name] } {
     lappend trunk_delays $name
   }
 }
@@ -217,7 +219,7 @@ if { [env_var_exists_and_non_empty BLOCK_CLOCK_LATENCY] } {
   }
   set register_delays {}
   foreach {name count} [lsort -integer -decreasing -stride 2 -index 1 $register_count] {
-    if { [string match delaybuf_* $name] && ![dict exists $block_ancestors $name] } {
+    if { [regexp {(^|/)delaybuf_[0-9]+_} $name] && ![dict exists $block_ancestors $name] } {
       lappend register_delays $name
     }
   }
