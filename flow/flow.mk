@@ -152,13 +152,14 @@ eco-top: $(TOP_FINAL)/6_final.gds
 
 # the shared ECO stage, then input port buffers and a slew repair on the ECO stage's extracted
 # parasitics, with its own final report; a step whose detailed route meets a pin without access
-# point (DRT-1231) lists that pin's net and stops, and runs again from its input with the listed
-# nets rerouted, at most four times (flow/route_retry.tcl)
-eco_run_listing = rm -f $(TOP_FINAL)/$(2); \
-	for attempt in 1 2 3 4; do \
+# point (DRT-1231) lists that pin's net and stops, as does, once, a step whose route ends with
+# violations, which lists their signal nets; the step then runs again from its input with the listed
+# nets rerouted, at most five times in all (flow/route_retry.tcl)
+eco_run_listing = rm -f $(TOP_FINAL)/$(2) $(TOP_FINAL)/$(2).drc; \
+	for attempt in 1 2 3 4 5; do \
 	  listed=$$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l); \
 	  $(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(3)_$$attempt ECO_SOURCE_DIR=$(4) && break; \
-	  if [ $$attempt -eq 4 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
+	  if [ $$attempt -eq 5 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
 	done
 
 $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco

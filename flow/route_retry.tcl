@@ -31,6 +31,7 @@ proc detailed_route_listing { label reroute_file args } {
   set failed [catch { ::route_retry::detailed_route_once {*}$args } message]
   set output [utl::teeStringEnd]
   if { !$failed } {
+    list_violation_nets $label $reroute_file $args
     return
   }
   if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name] } {
@@ -53,6 +54,58 @@ proc detailed_route_listing { label reroute_file args } {
   puts $listing [[$iterm getNet] getName]
   close $listing
   error "$label: pin $pin_name had no access point (DRT-1231); net [[$iterm getNet] getName] is listed in $reroute_file for the next run of this step"
+}
+
+# violations left at the iteration limit
+# the fifth try's ECO stage and slew step both ended with one M6 short between two south-edge output
+# pins' jogs, which their routes inherited from the routed database; once a step, the signal nets of
+# the violations left are listed as above and the step stops, so that its next run routes those
+# nets afresh; a run that finds the step's nets listed before leaves any violation to sign-off
+proc list_violation_nets { label reroute_file route_args } {
+  set report_index [lsearch -exact $route_args -output_drc]
+  if { $report_index < 0 } {
+    return
+  }
+  set report [lindex $route_args [expr { $report_index + 1 }]]
+  if { [file exists $reroute_file.drc] } {
+    puts "$label: nets of violations were listed by an earlier run of this step, so violations left stand"
+    return
+  }
+  set block [ord::get_db_block]
+  set names {}
+  set violations 0
+  set file [open $report r]
+  foreach line [split [read $file] "\n"] {
+    if { [string match "violation type:*" [string trim $line]] } {
+      incr violations
+    }
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if { $net == "NULL" } {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      }
+      if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact {POWER GROUND} [$net getSigType]] < 0 } {
+        lappend names [$net getName]
+      }
+    }
+  }
+  close $file
+  set names [lsort -unique $names]
+  puts "$label: $violations violations left, on [llength $names] signal nets"
+  if { [llength $names] == 0 } {
+    return
+  }
+  set listing [open $reroute_file a]
+  foreach name $names {
+    puts $listing $name
+  }
+  close $listing
+  close [open $reroute_file.drc w]
+  error "$label: $violations violations left; nets [join $names {, }] are listed in $reroute_file for the next run of this step"
 }
 
 namespace eval ::route_retry {}
