@@ -545,7 +545,11 @@ The flow builds each tree with the stock tree builder and then adjusts it.
        arrival, the buffers above most registers first
      - the builder balances the top's registers to a partition's longest
        internal path, and a test on the mean of all registers moved the
-       ungated ones 110 ps below it and left the gated ones late
+       ungated ones 110 ps below it and left the gated ones late; the
+       builder names a delay buffer inside a module with the module's path,
+       and the fifth try, which matched top-level names only, left fetch
+       lanes 0 and 1 behind 14 such buffers, 63 ps after the port registers'
+       mean
    * - At the top, after the first repair, the delay buffers that feed the
        register domain's clock multiplexer's ``clk`` input alone are bypassed
        while that domain, clocked through it in ``shift``, stays 10 ps or more
@@ -557,6 +561,15 @@ The flow builds each tree with the stock tree builder and then adjusts it.
 
 Hold repair adds buffers on the partition's scan inputs and chains and on
 the macro inputs, whose hold requirement is 50 ps.
+
+The ECO stage on the routed database then splits each leaf whose sinks read
+over 60 ps of clock slew at SS on the flow's extraction. A copy of the leaf
+buffer on the same feed takes one of two groups of sinks formed by location,
+so the registers keep their tree level. A register hung on a net of the
+tree's upper levels gets a buffer of its own beside it instead. The
+partition's write-transpose leaves carry 30 registers over up to 50 um, and
+the fourth pass read up to 92.1 ps of clock slew at TT on 83 of them, against
+the limit of 60 ps.
 
 Power grid
 ----------

@@ -113,6 +113,66 @@ foreach name [lsort -unique $hold_removed_nets] {
   }
 }
 
+# hold, with a delay buffer ahead of each endpoint short of the target
+# flat timing reads hold inside a block up to 6 ps worse than the block alone; a level may set its
+# own target in ::eco_hold_target
+set hold_target 6
+if { [info exists ::eco_hold_target] } {
+  set hold_target $::eco_hold_target
+}
+set hold_buffers 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  if { [llength $endpoints] == 0 } {
+    break
+  }
+  foreach endpoint [lsort -unique $endpoints] {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+}
+puts "eco: $hold_buffers hold buffers"
+
+# setup, by swapping RVT cells on each failing path for their LVT twins, which share the layout
+set swaps 0
+for { set pass 0 } { $pass < 6 } { incr pass } {
+  set swapped_this_pass 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if { $iterm == "NULL" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { ![string match *_ASAP7_75t_R $master_name] } {
+        continue
+      }
+      set twin [$db findMaster [string range $master_name 0 end-1]L]
+      if { $twin != "NULL" } {
+        $inst swapMaster $twin
+        incr swapped_this_pass
+      }
+    }
+  }
+  incr swaps $swapped_this_pass
+  if { $swapped_this_pass == 0 } {
+    break
+  }
+}
+puts "eco: $swaps cells swapped to LVT"
+report_worst_slack -max
+report_worst_slack -min
+
 # clock sinks over the slew target
 # the partition's write-transpose leaves carry 30 registers over up to 50 um, and their far sinks
 # read up to 92 ps of clock slew at TT on the fourth pass (limit 60), about 7 ps below the slow
@@ -120,6 +180,10 @@ foreach name [lsort -unique $hold_removed_nets] {
 # feed, and the two split the sinks by location, so that the registers keep their tree level;
 # registers hung on a net of the tree's upper levels get a buffer of their own beside them instead,
 # which also brings such a register, clocked a level early, nearer the mean
+# this comes after the hold and setup edits, since the new clock nets have no parasitics until they
+# are routed: ahead of them, on the fourth pass's database, the split registers read clocked early,
+# the stage added 297 hold buffers against 90 (178 on the split registers' scan inputs), and the
+# flow's extraction then read setup -10.3 ps at the write inputs' registers
 set clock_nets {}
 foreach pin [all_registers -clock_pins] {
   if { [get_property $pin slew_max] > 60.0 } {
@@ -247,66 +311,6 @@ foreach {net_name hot_iterms} $clock_nets {
   incr clock_edits
 }
 puts "eco: $clock_edits clock nets split or buffered"
-
-# hold, with a delay buffer ahead of each endpoint short of the target
-# flat timing reads hold inside a block up to 6 ps worse than the block alone; a level may set its
-# own target in ::eco_hold_target
-set hold_target 6
-if { [info exists ::eco_hold_target] } {
-  set hold_target $::eco_hold_target
-}
-set hold_buffers 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  if { [llength $endpoints] == 0 } {
-    break
-  }
-  foreach endpoint [lsort -unique $endpoints] {
-    set iterm [sta::sta_to_db_pin $endpoint]
-    if { $iterm == "NULL" } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    incr hold_buffers
-  }
-}
-puts "eco: $hold_buffers hold buffers"
-
-# setup, by swapping RVT cells on each failing path for their LVT twins, which share the layout
-set swaps 0
-for { set pass 0 } { $pass < 6 } { incr pass } {
-  set swapped_this_pass 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
-    foreach point [get_property $path points] {
-      set iterm [sta::sta_to_db_pin [get_property $point pin]]
-      if { $iterm == "NULL" } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if { ![string match *_ASAP7_75t_R $master_name] } {
-        continue
-      }
-      set twin [$db findMaster [string range $master_name 0 end-1]L]
-      if { $twin != "NULL" } {
-        $inst swapMaster $twin
-        incr swapped_this_pass
-      }
-    }
-  }
-  incr swaps $swapped_this_pass
-  if { $swapped_this_pass == 0 } {
-    break
-  }
-}
-puts "eco: $swaps cells swapped to LVT"
-report_worst_slack -max
-report_worst_slack -min
 
 # only new and moved cells move in legalization
 set locked {}
