@@ -83,6 +83,33 @@ foreach bterm [$block getBTerms] {
 }
 remove_fillers
 global_route -start_incremental
+
+# hold on the ECO stage's extracted parasitics
+# the ECO stage's clock split comes after its hold edits and hangs some registers a level lower,
+# so hold is read again here, where every net but this step's own has its routed parasitics
+set hold_buffers 0
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 12] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  if { [llength $endpoints] == 0 } {
+    break
+  }
+  foreach endpoint [lsort -unique $endpoints] {
+    set iterm [sta::sta_to_db_pin $endpoint]
+    if { $iterm == "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_hold_$hold_buffers -net_name eco_slew_hold_net_$hold_buffers
+    incr hold_buffers
+  }
+}
+puts "eco slew: $hold_buffers hold buffers"
+report_worst_slack -min
+
 foreach {buffer new_x new_y} $buffer_moves {
   $buffer setLocation $new_x $new_y
 }

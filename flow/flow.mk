@@ -99,17 +99,27 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
 # the routed database after the ECO stage is the final one
-eco-bank: $(BANK_FINAL)/6_final.gds
+eco-bank: $(BANK_FINAL)/6_eco_second.done
 
 $(BANK_FINAL)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
 	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DIR=$(BANK_RESULTS)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
 
+# the ECO stage once more on its own routed and extracted result, since its clock split comes
+# after its hold edits and the split's new nets have no parasitics until routed: on the partition's
+# first split, 88 scan inputs then missed hold at FF by up to 14.5 ps at sign-off
+$(BANK_FINAL)/6_eco_second.done: $(BANK_FINAL)/6_final.gds
+	cp $(BANK_FINAL)/6_1_fill.sdc $(BANK_FINAL)/6_final.sdc
+	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_second \
+	  ECO_SOURCE_DIR=$(BANK_FINAL)
+	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
 # one session a corner, from the final database
 abstract-bank: $(BANK_VIEWS)/attribute_bank.lef
 
-$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_final.gds $(DIGESTS)/bank_views
+$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_second.done $(DIGESTS)/bank_views
 	mkdir -p $(BANK_VIEWS)
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \
