@@ -569,7 +569,11 @@ so the registers keep their tree level. A register hung on a net of the
 tree's upper levels gets a buffer of its own beside it instead. The
 partition's write-transpose leaves carry 30 registers over up to 50 um, and
 the fourth pass read up to 92.1 ps of clock slew at TT on 83 of them, against
-the limit of 60 ps.
+the limit of 60 ps. The split follows the stage's hold and setup edits,
+because its new nets have no parasitics until they are routed. The
+partition's ECO stage therefore runs a second time on its own routed and
+extracted result, and the top's slew step repairs hold on the ECO stage's
+extraction before its own edits.
 
 Power grid
 ----------

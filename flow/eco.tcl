@@ -2,14 +2,20 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
 read_db $source_dir/6_final.odb
-read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 # parasitics of the routed layout, from the flow's own extraction, whose slack equalled sign-off's
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
+
+# the flow's constraints, sourced on those parasitics
+# the port budgets count from a register at the mean clock arrival, which the routed database's SDC
+# fixed on the tree step's estimates: on the partition's first clock split that register was a
+# split write-transpose register, and the flow read setup -14.1 ps at the write inputs' registers
+# where sign-off, which finds the register afresh, read -3.4 ps
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 

@@ -13,14 +13,13 @@ read_db $source_dir/6_final.odb
 # the flow's cell list, which the ORFS steps apply when they load a design and this script must
 # apply itself: the first trial, without it, buffered with HB1xp67
 set_dont_use $::env(DONT_USE_CELLS)
-# the final report writes no 6_final.sdc (a later copy step of ORFS does), so the constraints
-# come from the ECO stage's own output beside the database
-read_sdc $source_dir/6_1_fill.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $source_dir/6_final.spef
 }
+# the flow's constraints, sourced on the extracted parasitics as in the ECO stage
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
 report_check_types -max_slew -violators
 report_worst_slack -max
 report_worst_slack -min

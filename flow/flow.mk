@@ -110,7 +110,6 @@ $(BANK_FINAL)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
 # after its hold edits and the split's new nets have no parasitics until routed: on the partition's
 # first split, 88 scan inputs then missed hold at FF by up to 14.5 ps at sign-off
 $(BANK_FINAL)/6_eco_second.done: $(BANK_FINAL)/6_final.gds
-	cp $(BANK_FINAL)/6_1_fill.sdc $(BANK_FINAL)/6_final.sdc
 	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_second \
 	  ECO_SOURCE_DIR=$(BANK_FINAL)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
