@@ -104,7 +104,7 @@ Debian package `rumur`.
 | `make check-floorplan` (CI) | floorplan and scan targets of the placed design |
 | `make xcheck` (CI) | four-state simulation of the RTL, no control output unknown after reset |
 | `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
-| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database |
+| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database and once more on its result |
 | `make route-top`, `make eco-top` | the top on the partition's views, to GDS and through the ECO stage |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views` |
 | `make signoff` | both levels from a clean checkout, a whole `signoff` run of each with `--record`, and the checks below |
