@@ -99,26 +99,32 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
 # the routed database after the ECO stage is the final one
-eco-bank: $(BANK_FINAL)/6_eco_second.done
+eco-bank: $(BANK_FINAL)/6_eco_passes.done
 
 $(BANK_FINAL)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
 	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SOURCE_DIR=$(BANK_RESULTS)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
 
-# the ECO stage once more on its own routed and extracted result, since its clock split comes
-# after its hold edits and the split's new nets have no parasitics until routed: on the partition's
-# first split, 88 scan inputs then missed hold at FF by up to 14.5 ps at sign-off
-$(BANK_FINAL)/6_eco_second.done: $(BANK_FINAL)/6_final.gds
-	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_second \
-	  ECO_SOURCE_DIR=$(BANK_FINAL)
-	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
+# the ECO stage again on its own routed and extracted result while the flow's final report misses
+# setup or hold, at most three more times: its clock split comes after its hold edits, and the
+# split's new nets have no parasitics until routed (on the partition's first split, 88 scan inputs
+# then missed hold at FF by up to 14.5 ps at sign-off)
+$(BANK_FINAL)/6_eco_passes.done: $(BANK_FINAL)/6_final.gds
+	for pass in 2 3 4; do \
+	  report=$(BANK_WORK)/reports/asap7/attribute_bank/eco/6_final_slack.txt; \
+	  grep -q '(MET)\|(VIOLATED)' $$report || { echo "eco: no slack in $$report"; exit 1; }; \
+	  grep -q '(VIOLATED)' $$report || break; \
+	  $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_pass_$$pass \
+	    ECO_SOURCE_DIR=$(BANK_FINAL) || exit 1; \
+	  $(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
+	done
 	touch $@
 
 # one session a corner, from the final database
 abstract-bank: $(BANK_VIEWS)/attribute_bank.lef
 
-$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_second.done $(DIGESTS)/bank_views
+$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_passes.done $(DIGESTS)/bank_views
 	mkdir -p $(BANK_VIEWS)
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \
