@@ -200,6 +200,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set clock_edits 0
+set copy_index 0
 set clock_touched {}
 foreach {net_name hot_iterms} $clock_nets {
   set net [$block findNet $net_name]
@@ -295,8 +296,12 @@ foreach {net_name hot_iterms} $clock_nets {
     continue
   }
 
-  set copy [odb::dbInst_create $block $master eco_clock_$clock_edits]
-  set copy_net [odb::dbNet_create $block eco_clock_net_$clock_edits]
+  # names that an earlier run of the stage on this database has not taken
+  while { [$block findInst eco_clock_$copy_index] != "NULL" || [$block findNet eco_clock_net_$copy_index] != "NULL" } {
+    incr copy_index
+  }
+  set copy [odb::dbInst_create $block $master eco_clock_$copy_index]
+  set copy_net [odb::dbNet_create $block eco_clock_net_$copy_index]
   $copy_net setSigType CLOCK
   [$copy findITerm Y] connect $copy_net
   if { $leaf } {
@@ -313,8 +318,9 @@ foreach {net_name hot_iterms} $clock_nets {
   }
   dict set clock_touched $net_name 1
   puts [format "eco: clock net %s, %s, %d of %d sinks moved to eco_clock_%d" $net_name \
-    [expr { $leaf ? "leaf split" : "registers buffered" }] [llength $moved] [llength $sinks] $clock_edits]
+    [expr { $leaf ? "leaf split" : "registers buffered" }] [llength $moved] [llength $sinks] $copy_index]
   incr clock_edits
+  incr copy_index
 }
 puts "eco: $clock_edits clock nets split or buffered"
 
