@@ -88,3 +88,98 @@ routed and extracted result (``6_eco_second`` in ``flow/flow.mk``), where the
 split registers have their routed parasitics; and the ECO stage and the top's
 slew step source the flow's constraints on the routed parasitics instead of
 reading the routed database's SDC.
+
+Build and sign-off
+------------------
+
+``make abstract-bank FLOW_CORES=14`` from the files of commit ``01c0fa5``
+took 41 min 46 s from the routed database before the ECO stage (the tree,
+routing and that database repeat the fourth pass). The ECO stage's first pass
+took 17 minutes, its second 21, and the final report, GDS and three views the
+rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Edits
+     - Router violations by iteration
+     - Flow's reading after the pass
+   * - first
+     - 8 hold buffers removed, 113 added, 27 cells to LVT, 19 leaves split
+       and 4 registers buffered, 289 nets rerouted
+     - 2,493, 246, 173, 10, 0
+     - setup -3.1 ps, hold -9.6 ps at FF (scan inputs between split and
+       unsplit leaves), with the constraints sourced afresh
+   * - second
+     - 365 hold buffers, 72 cells to LVT, no clock edit, 721 nets rerouted
+     - 1,339, 272, 207, 9, 2, 2, 0
+     - setup -0.03 ps, hold +5.9 ps at FF
+
+The whole sign-off run on this database (``signoff run
+signoff/attribute_bank.toml -j 4 --record``, 20 minutes beside the top's
+placement and tree)::
+
+   SIGNOFF FAIL attribute_bank (not signed off): 25 passed; failed: slack, clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth pass
+     - Fifth pass
+   * - Clock slew at TT
+     - 92.1 ps, 83 pins over
+     - 51.1 ps, none over
+   * - Port register skew at SS
+     - 46.8 ps
+     - 20.5 ps
+   * - Setup at SS
+     - +2.2 ps
+     - -0.15 ps (``write_data[119]`` to ``write_data_q[119]``, one
+       endpoint)
+   * - Hold at FF
+     - +2.5 ps
+     - +5.9 ps
+   * - Standard cells (besides 3,149 taps)
+     - 32,463
+     - 32,875
+   * - Cell area, utilization
+     - 5,104 um2
+     - 5,139 um2, 55.9%
+   * - Static drop
+     - 0.35%
+     - 0.33%
+
+The clocks check failed only on its pending row, which nothing failed under,
+so the row is removed. Every other check passed, DRC (no violation beyond the
+stock markers), LVS, equivalence, crossings, gate simulation, electrical and
+mutants among them. The one setup miss runs through three hold buffers on the
+input ``write_data[119]`` (``hold12603``, ``hold9275``, ``hold9276``); the
+flow read +0.04 ps on that path, and the ECO stage removes a hold buffer only
+from a path that misses setup on the flow's reading, so no pass touched it. It
+stands in ``signoff/pending`` as ``attribute_bank:slack``.
+
+Third pass
+----------
+
+The flow's final report still read -0.03 ps, so make's pass loop started a
+third pass. It stopped in the clock split: one more leaf
+(``clknet_leaf_6_u_write_transpose/capture_clock[1]``, 29 sinks) read over
+60 ps, and the copy's name ``eco_clock_net_0`` was taken by the first pass.
+Commit ``90f9415`` gives the copies free names; a trial of the split on the
+second pass's database then split that leaf (21 of 29 sinks). The third pass
+was not run again, because the top's sixth try was already built on the
+second pass's views and GDS. The databases, views and sign-off figures of this
+record are those of the second pass, and ``make abstract-bank`` from the
+committed files will run the third pass on top of them.
+
+The picture is the second pass's database, drawn by ``flow/save_image.tcl``
+as the route recipe draws the routed one:
+
+.. image:: attribute_bank_route_fifth.png
+   :width: 400
+
+Still open for the partition: the 0.15 ps of setup on ``write_data[119]``. A
+hold buffer removal that also takes paths within a few picoseconds of setup,
+where hold keeps its margin, would reach it; it has not been written.
