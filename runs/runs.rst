@@ -232,3 +232,23 @@ figures before and after.
      - 1
      - 4,154 um2 (sign-off)
      - `Top route <top_route.rst>`_
+   * - ``attribute_bank`` fifth pass, clock split in the ECO stage
+     - ``a767f60``, flow ``01c0fa5``
+     - GDS after two ECO passes, views and a whole sign-off run
+     - -0.15 ps (sign-off)
+     - -0.15 ps (sign-off)
+     - +5.9 ps (sign-off)
+     - 0
+     - 0
+     - 5,139 um2 (55.9%)
+     - `Partition route, fifth pass <bank_route_fifth.rst>`_
+   * - ``phonolite_mac`` sixth try, on the fifth pass's views
+     - ``92416ae``, flow ``01c0fa5``
+     - GDS after the ECO stage and slew step, views and a whole sign-off run
+     - -17.8 ps (sign-off)
+     - -25.3 ps (sign-off)
+     - met in ``func``; -58.9 ps in ``shift`` at FF (sign-off)
+     - 0
+     - 0
+     - 4,156 um2
+     - `Top route <top_route.rst>`_

@@ -496,3 +496,26 @@ output margin fell from 22.1 to 16.6 ps. Passed: SLVT share 0% at both
 levels, ``reg_clk`` insertion 104.2 ps with 3.2 ps of skew, static drop
 0.430% + 1.543% = 1.956% against 2%, and the rest as before. Placed cells
 read 162,192 against the plan's 104,000 (informational).
+
+Targets and scan shift on the sixth try
+---------------------------------------
+
+``make scan-sim`` and ``make targets CHECKS_THREADS=3`` were run on the
+partition's fifth pass and the top's sixth try (`Top route <top_route.rst>`_,
+sixth try). The scan shift simulation passed on all 38 chains at the top and
+8 in each partition. Targets: 6 of 30 rows fail::
+
+   FAIL insertion_delay attribute_bank clk: 600.6 against 595.0 ps (latest bank_2/u_write_transpose/gen_group[0].gen_component[1].lane_data[195])
+   FAIL insertion_delay phonolite_mac clk: 605.9 against 595.0 ps (latest u_register_port/serve_clear[1])
+   FAIL insertion_delay all clk: 605.9 against 595.0 ps
+   FAIL clock_skew all clk: 144.7 against 100.0 ps (461.2 to 605.9 ps, earliest bank_3/u_macro_port_3/u_sram/u_macro/clk)
+   FAIL sram_setup_slack phonolite_mac input: -32.8 against 45.0 ps
+   FAIL sram_setup_slack phonolite_mac output: 39.3 against 45.0 ps
+
+The partition's SRAM margin now passes (it was 5.8 ps), and the table's
+output margin rose from 16.6 to 39.3 ps; its input margin fell to -32.8 ps
+with the hold buffers on its read address. The skew over both levels fell
+from 162.9 to 144.7 ps. The latest top sink is now a register-domain flop,
+which the ECO stage hung a level lower. SLVT share is 0% at both levels and
+the static drop 0.430% + 1.546% = 1.959% against 2%. Placed cells read
+163,779 against the plan's 104,000 (informational).

@@ -566,3 +566,171 @@ Every mode passes setup. Hold misses by 3.11 ps at FF inside a partition
 (``bank_2/write_data_q[68]``), where the partition alone reads +2.5 ps. This
 is the 4 to 6 ps that flat timing reads worse than the block alone. The
 fourth try read setup -8.2 ps, hold -5.0 ps and -66.5 ps in ``shift``.
+
+Sixth try, on the partition's fifth pass
+----------------------------------------
+
+The top of RTL commit ``92416ae`` at 32 chunks was built by ``make views
+FLOW_CORES=14`` from the committed files of commit ``01c0fa5`` on the
+partition's fifth-pass views (`Partition route, fifth pass
+<bank_route_fifth.rst>`_, second ECO pass). Its ECO stage ran with
+``flow/eco.tcl`` of commit ``90f9415``, which only renames clock copies where
+a name is taken and changes nothing on a first run. Against the fifth try:
+
+- The tree step matches delay buffers that the tree builder placed inside a
+  module (``u_fetch_crossbar/delaybuf_36_clk``), so the block balance
+  bypassed five of the 14 ahead of fetch lanes 0 and 1 (their 256 registers
+  stood at 619.2 ps before, on placement parasitics), one above 48 chunk
+  allocator registers and one above 32 more.
+- The ECO stage sources the flow's constraints on the routed parasitics,
+  aims hold at 12 ps, splits clock leaves over 60 ps of slew at SS after its
+  other edits, and lists once the nets of violations left at its iteration
+  limit. The slew step repairs hold to 12 ps on the ECO stage's extraction
+  before its own edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 9 min
+     - as in the fifth try
+   * - clock tree and repair
+     - 12 min
+     - 5,298 hold buffers in the first repair (5,461 in the fifth try); setup
+       -41.7 ps on placement parasitics (-45.2 ps); the shift clock step
+       bypassed all 27 delay buffers ahead of the multiplexer and left the
+       register domain in ``shift`` at 578.3 ps against a ``clk`` mean of
+       545.6 ps (the fifth try: 545.3 against 533.7 ps)
+   * - global route and repair
+     - 4 min
+     - no overflow (M2 17.9%, M3 37.3%, M4 11.8%, M5 31.7%, M6 8.6%, M7
+       11.1%); setup +11.6 ps and hold +10.0 ps (-2.3 and -6.0 ps)
+   * - detailed route
+     - 45 min
+     - 11,215, 1,833, 1,225, 74, 29 ... 2, 1, 0 violations, clean in 16
+       iterations (the fifth try stopped at its limit with one)
+   * - fill, final report, GDS, picture
+     - 2.5 min
+     - flow's extraction: setup +14.8 ps at SS, hold -15.1 ps at FF
+       (``prim_vertex_2`` inputs to ``u_primitive_queue/port_vertices``)
+
+The chain to the routed top took 1 h 12 min on 14 threads (``make`` started
+06:54:40, the base GDS was written at 08:06), against 1 h 45 min for the
+fifth try.
+
+A sign-off run of two checks on this database (``signoff run
+signoff/phonolite_mac.toml -j 3 -D variant=base --only clocks,slack``) read:
+
+- Port register skew 44.9 ps at SS against 44.4, on one register
+  (``u_fetch_crossbar/fetch_rsp_valid``); the fifth try had 65.9 ps on 290.
+- Clock slew at TT 211.2 ps on 2 pins (``u_register_port/bist_fail_any``, a
+  register hung on an upper net of the register tree), which the ECO stage's
+  clock step takes.
+- Setup +31.6 ps at SS. Hold -15.0 ps at FF in ``func`` (``prim_vertex_2[1]``
+  to ``u_primitive_queue/port_vertices[11]``, 11 endpoints), and -58.9 ps in
+  ``shift`` at FF (``u_register_port/request_select[0]`` to
+  ``serve_select[0]``, 24 endpoints).
+
+The ``shift`` miss comes from the tree step. In ``shift`` the register
+domain runs on ``clk`` through its clock multiplexer, and with every delay
+buffer ahead of the multiplexer bypassed the domain still stood 33 ps after
+the ``clk`` mean, so paths from ``clk`` registers into it miss hold. The
+flow's constraints time that crossing in ``func`` only, between ``clk`` and
+``reg_clk``, so neither the tree step's repair nor the ECO stage sees it, and
+reading ``shift``'s constraints after the flow's in one session is refused by
+the constraints helper (an input delay with a reference pin cannot be
+replaced). A hold repair on ``shift``'s constraints needs a step of its own.
+
+.. image:: phonolite_mac_route_sixth.png
+   :width: 400
+
+The ECO stage and the slew step then took 1 h 3 min, and ``make views``
+ended at 09:09:19 after 2 h 15 min in all:
+
+- ECO stage, two runs (28 and 20 minutes): each read setup +16.0 ps and hold
+  -13.6 ps on the flow's constraints sourced afresh, added 350 hold buffers,
+  swapped 4 cells to LVT, and buffered 2 registers on upper nets of the
+  register tree (``clknet_2_0_0_clk_regs``, ``clknet_2_1_0_clk_regs``); 657
+  nets were rerouted. The first run stopped on DRT-1231 at
+  ``u_chunk_allocator/g_meshlet[21].chunks_q[9]/SI`` (net
+  ``u_reference_counter/_0337_``, which the stage had not touched); the second
+  rerouted that net and went 1,113, 301, 281 and 0 violations.
+- Slew step (23 minutes): it read setup -16.7 ps and hold -4.4 ps at FF on
+  the ECO stage's extraction, added 76 hold buffers to 12 ps, moved the buffer
+  of ``write_meshlet[1]`` 129 um to its pin, and resized or added 94 cells on
+  slew; its route went 679, 184, 177, 3 and 0.
+- Final report (flow's extraction): setup -16.8 ps at SS at the table's
+  ``raddr_in[0]``, hold +11.1 ps at FF. 32,279 standard cells besides 3,684
+  taps, 4,156 um2. No router violation is left, so the listing of violation
+  nets had nothing to do.
+
+Sign-off after the slew step (``signoff run signoff/phonolite_mac.toml -j 8
+--record``, the whole run on the final database, 24 minutes beside flat
+timing)::
+
+   SIGNOFF FAIL phonolite_mac (not signed off): 23 passed; failed: routing, lvs; open: slack, clocks, levels, goals
+
+- Passed: lock, placement, size, structure, design, equiv, grid, crossings,
+  parasitics, electrical, corners, coverage, macros, power, gatesim, bench,
+  ir, constrained, exceptions, sdc, rtl, mutants, drc.
+- routing and lvs (failed only on their pending rows): the south-edge short
+  is gone and both checks pass, so the rows are removed.
+- clocks (open): clock slew passes at TT (was 120.6 ps on one pin). Port
+  register skew is 50.0 ps at SS against 44.4 on one of 1,647 registers
+  (``u_fetch_crossbar/fetch_rsp_valid``); the fifth try had 65.9 ps on 290.
+- slack (open): setup -17.8 ps at SS in ``func`` and ``bist`` (``fetch_prim[1]``
+  to ``u_primitive_table/u_table_ram_1`` ``raddr_in[0]``, 2 endpoints). Hold
+  is met in ``func`` and ``bist``, and misses by 58.9 ps at FF in ``shift``
+  (``u_register_port/request_select[0]`` to ``serve_select[0]``, 14 endpoints),
+  as on the routed database. The ECO stage's 12 ps hold target put hold
+  buffers on the table's read address, which had both margins short, and
+  took setup there from +31.6 ps to -17.8 ps.
+- levels and goals (open): the partition's run misses setup by 0.15 ps, and
+  the bench's write rate is 99% against 100%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fifth try
+     - Sixth try
+   * - Setup at SS
+     - +14.6 ps
+     - -17.8 ps
+   * - Hold, ``func`` at FF
+     - -3.7 ps
+     - met
+   * - Hold, ``shift`` at FF
+     - -5.7 ps
+     - -58.9 ps
+   * - Port register skew at SS
+     - 65.9 ps, 290 registers
+     - 50.0 ps, 1 register
+   * - Clock slew at TT
+     - 120.6 ps, 1 pin
+     - passes
+   * - Router faults, LVS
+     - one M6 short
+     - none
+   * - Chain to the routed top
+     - 1 h 45 min
+     - 1 h 12 min
+
+Flat timing on this database and the partition's fifth pass (``make
+flat-timing CHECKS_THREADS=2``, 22 minutes beside the sign-off run)::
+
+    mode  corner  setup_wns_ps  hold_wns_ps  hold_violators  result
+    func      SS        -32.75        12.08               0    FAIL
+    func      FF        143.20        -6.44              85    FAIL
+    bist      SS        -32.75        12.08               0    FAIL
+   shift      SS        343.33       -13.29               7    FAIL
+   shift      FF        577.89       -59.24              99    FAIL
+
+Setup misses at the table's read address as in the top's run, 15 ps worse
+flat. Hold misses by 6.4 ps at FF inside ``bank_1`` (``write_data_q[22]``),
+where the partition alone reads +5.9 ps, and in ``shift`` as above. Not done:
+the ``shift`` hold repair and a hold target that spares the table's read
+address; both need a new top build.
