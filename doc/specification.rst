@@ -614,11 +614,12 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,308 with its 4 macros
      - 5,670
      -
-   * - ``attribute_bank``, routed (fourth pass, built by ``make
-       abstract-bank``, final database after the ECO stage)
-     - 32,457 standard cells besides 3,149 taps (26,673 placed)
+   * - ``attribute_bank``, routed (fifth pass, built by ``make
+       abstract-bank``, final database after two ECO passes)
+     - 32,875 standard cells besides 3,149 taps
      - 5,738 scan flops
-     - 5,104 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed
+     - 5,139 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed,
+       55.9% routed
    * - ``phonolite_mac`` at 32 chunks, synthesized
      - 23,578 with its 8 macros
      - 3,985
@@ -627,16 +628,16 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,034 standard cells
      - 3,973 scan flops
      - 3,610 um2 of cells, die 352.6 x 293.8 um
-   * - ``phonolite_mac``, routed (built by ``make route-top`` on the
-       partition's fourth-pass views, before the ECO stage)
-     - 31,697 standard cells besides 3,684 taps
+   * - ``phonolite_mac``, routed (sixth try, built by ``make views`` on
+       the partition's fifth-pass views, final database after the ECO stage
+       and slew step)
+     - 32,279 standard cells besides 3,684 taps
      - 3,973 scan flops
-     - 4,116 um2 of cells, die 352.5 x 293.8 um
+     - 4,156 um2 of cells, die 352.5 x 293.8 um
 
 Four partitions and the placed top come to 4 x 26,561 + 25,034 = 131,278
 placed cells against the 104,000 of the plan, because the partition's write
 buffers and the top's meshlet table came out larger than their estimates. Routed, with the tree, hold
 and slew repair buffers, four partitions and the top come to
-4 x 32,457 + 31,697 = 161,525 standard cells besides taps; 9,029 of each
-partition's and 9,536 of the top's cells are repair buffers.
+4 x 32,875 + 32,279 = 163,779 standard cells besides taps.
 

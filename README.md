@@ -10,24 +10,24 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, fourth pass](runs/attribute_bank_route_fourth.png)
+![Routed partition attribute_bank, fifth pass](runs/attribute_bank_route_fifth.png)
 
-![Routed top phonolite_mac, fifth try, before its ECO stage](runs/phonolite_mac_route_fifth.png)
+![Routed top phonolite_mac, sixth try, before its ECO stage](runs/phonolite_mac_route_sixth.png)
 
-The design is **not signed off**. On a new build machine both levels were
-built again by `make` from the committed files on 14 threads: the partition
-through its ECO stage and views (`make abstract-bank`, 1 h 15 min, the same
-routed database as its fourth pass, `runs/bank_route_fourth.rst`), and the top
-on those views through its ECO stage to both levels' hand-off views (`make
-views`, 1 h 45 min to the routed top and 1 h 37 min from there,
-`runs/top_route.rst`, fifth try). The partition's whole `signoff` run ended
-OPEN with 26 checks passed and only clocks open. The top's whole run on its
-final database passed 22 checks, DRC among them, with setup met (+14.6 ps).
-Hold (-5.7 ps at FF), one M6 short between two `fetch_rsp_data` pins (LVS and
-routing), clocks, levels and the bench's write rate are open. Flat timing over
-both levels meets setup in every mode and misses hold by 3.1 ps at FF. The
-open items are listed in `signoff/pending` and below. The RTL is frozen at its
-content of commit 92416ae (specification, RTL freeze).
+The design is **not signed off**. Both levels were built by `make` from the
+committed files on 14 threads. The partition's fifth pass (`make
+abstract-bank`, 41 min 46 s from its routed database, `runs/bank_route_fifth.rst`)
+splits the clock leaves whose sinks read over 60 ps of slew in the ECO stage,
+which then runs a second time on its own result. Its whole `signoff` run passed
+25 checks, clocks among them now (clock slew 51.1 ps at TT, port skew 20.5 ps),
+and misses setup by 0.15 ps on one input (`write_data[119]`). The top's sixth
+try on those views (`make views`, 2 h 15 min, `runs/top_route.rst`) routed
+clean, and its whole run passed 23 checks with DRC, LVS and routing clean and
+clock slew passing. Setup misses by 17.8 ps at the table's read address, hold
+in `shift` by 58.9 ps, port register skew by 5.6 ps on one register, and
+levels and the bench's write rate are open. The open items are listed in
+`signoff/pending` and below. The RTL is frozen at its content of commit
+92416ae (specification, RTL freeze).
 
 ## Targets
 
@@ -40,50 +40,47 @@ content of commit 92416ae (specification, RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 162,192 routed standard cells with tree and repair buffers, counted by the targets script | `runs/targets.rst`, fifth try |
-| Setup WNS at SS, partition | 0 | +2.2 ps | `runs/bank_route_fourth.rst`, rebuild (flow 819070e) |
-| Hold WNS, partition | 0 | +2.5 ps | `runs/bank_route_fourth.rst`, rebuild |
-| Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fourth.rst` |
-| Partition utilization | 54% | 52.9% placed, 55.71% routed | `runs/bank_route_fourth.rst`, `runs/targets.rst` |
-| Clock slew at TT | 60 ps | partition 92.1 ps on 83 pins (open) | `runs/bank_route_fourth.rst` |
-| Port register skew, partition | 44.4 ps | 46.8 ps on one register (open) | `runs/bank_route_fourth.rst` |
+| Placed cells | about 104,000 | 163,779 routed standard cells with tree and repair buffers, counted by the targets script | `runs/targets.rst`, sixth try |
+| Setup WNS at SS, partition | 0 | -0.15 ps on one endpoint (open) | `runs/bank_route_fifth.rst` (flow 01c0fa5) |
+| Hold WNS, partition | 0 | +5.9 ps | `runs/bank_route_fifth.rst` |
+| Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fifth.rst` |
+| Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
+| Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
+| Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | +14.6 ps | `runs/top_route.rst`, fifth try after the ECO stage (flow 6558b90) |
-| Top hold | 0 | -3.7 ps at FF in `func`, -5.7 ps in `shift` at FF (open; was -75.1 ps) | `runs/top_route.rst`, fifth try |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | DRC and IR pass; one M6 short between `fetch_rsp_data[18]` and `[380]` fails LVS and routing (open) | `runs/top_route.rst`, fifth try |
-| Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, fifth try |
-| Port register skew, top | 44.4 ps | 65.9 ps at SS (open) | `runs/top_route.rst`, fifth try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 606.8 ps over both levels (open), skew 162.9 ps with the partitions' SRAM clock pins (open); `reg_clk` 104.2 ps, skew 3.2 ps | `runs/targets.rst`, fifth try |
-| Static drop, partition plus top | 2% | 0.430% + 1.543% = 1.956% | `runs/targets.rst`, fifth try |
-| Flat timing, both levels | no negative slack | setup met in every mode (+1.0 ps at SS), hold -3.1 ps at FF inside `bank_2` (open) | `runs/top_route.rst`, fifth try |
+| Top setup WNS at SS | 0 | -17.8 ps at the table's read address (open) | `runs/top_route.rst`, sixth try (flow 01c0fa5) |
+| Top hold | 0 | met in `func` and `bist`; -58.9 ps in `shift` at FF (open) | `runs/top_route.rst`, sixth try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, sixth try |
+| Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
+| Port register skew, top | 44.4 ps | 50.0 ps at SS on one register (open; was 65.9 ps on 290) | `runs/top_route.rst`, sixth try |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 605.9 ps at the top and 600.6 ps in a partition (open), skew 144.7 ps over both levels (open); `reg_clk` 111.4 ps, skew 4.5 ps | `runs/targets.rst`, sixth try |
+| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
+| Flat timing, both levels | no negative slack | setup -32.8 ps at SS, hold -6.4 ps at FF inside `bank_1`, -59.2 ps in `shift` (open) | `runs/top_route.rst`, sixth try |
 
 ## What is open
 
-- Top hold: -3.7 ps at FF in `func` (`fetch_valid` to the table's read
-  address) and -5.7 ps in `shift` at FF (`reg_req` to the register port, 14
-  endpoints). The new repair offset for the register domain's shift inputs
-  took the fourth try's -75.1 ps to -6.6 ps, and the ECO stage took it to
-  -5.7 ps. Flat timing misses hold by 3.1 ps at FF inside a partition.
-- Top routing and LVS: one M6 short between `fetch_rsp_data[18]` and
-  `fetch_rsp_data[380]` at the south edge pins. The ECO stage's routes left it
-  at their iteration limit.
-- The top's ECO stage stopped twice on DRT-1231 (a pin without access point
-  on a net it had not touched). Each stop now lists the net, and make runs the
-  step again, which costs about 20 minutes a stop.
-- Clocks at both levels: port register skew at the top (66.9 ps against 44.4;
-  the gates of fetch lanes 0 and 1 are fed through 14 delay buffers of their
-  own, a cause found but not yet fixed) and in the partition (one register,
-  46.8 ps), clock slew at TT (partition 92.1 ps on 83 pins, top 120.8 ps on
-  one pin), and the skew over both levels with the partitions' SRAM clock
-  pins (162.9 ps against 100).
-- SRAM setup margin against 45 ps: the partition's write inputs 5.8 ps, the
-  table's inputs 1.0 ps and outputs 16.6 ps (fifth try, `runs/targets.rst`).
-- The top's `clk` insertion delay, 606.8 ps against 595. It rose from 583.2 ps
-  in the fourth try.
+- Top setup: -17.8 ps at SS from `fetch_prim[1]` to the table's read address.
+  The ECO stage's hold target of 12 ps put hold buffers on paths whose setup
+  margin was short, and took setup there from +31.6 ps to -17.8 ps.
+- Top hold in `shift`: -58.9 ps at FF on 14 register-domain inputs. The tree
+  step bypassed every delay buffer ahead of the register domain's clock
+  multiplexer and left the domain 33 ps after the `clk` mean in `shift`. No
+  repair step reads `shift`'s constraints, and the constraints helper refuses
+  to read them after the flow's in one session.
+- Partition setup: -0.15 ps on `write_data[119]`, through three hold buffers
+  that no ECO pass removes, since the flow read +0.04 ps.
+- `make abstract-bank` from the committed files runs a third ECO pass that this
+  build did not run (its first try stopped on a name clash, since fixed), so the
+  next build of both levels will differ from the recorded one.
+- Port register skew at the top, 50.0 ps on `fetch_rsp_valid`.
+- Insertion delay (605.9 ps at the top, 600.6 ps in a partition, against 595)
+  and skew over both levels (144.7 ps against 100).
+- SRAM setup margin against 45 ps at the table: inputs -32.8 ps, outputs 39.3 ps.
+- Flat timing: the top's misses above, and hold -6.4 ps at FF inside a partition.
 - The bench's write rate, 99% against 100%.
-- Placed cells, 161,549 routed standard cells against the plan's 104,000.
+- Placed cells, 163,779 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
-  invocation. The hours below come from separate invocations of their stages.
+  invocation from a clean checkout.
 
 ## Tools
 
@@ -113,20 +110,16 @@ Debian package `rumur`.
 | `make targets` | SLVT share, insertion and skew, SRAM path slack, utilization, aspect, channels, chains, placed cells, static drop |
 
 Each project check has a `-demo` target that passes only when the check fails
-on a broken input. Measured on 14 threads on a new machine, with at most a
-four-thread sign-off run beside each stage: `make abstract-bank` took 1 h 15 min
-(detailed routing 34.5 min, the ECO stage 17.7 min, three views 3.5 min). The
-top took 1 h 45 min to its routed GDS (synthesis, floorplan and placement
-8 min, tree 9 min, global routing 5 min, detailed routing 60 min, final report
-and GDS 3 min). `make views` then took 1 h 37 min from the routed top. That
-time covers three runs of the ECO stage (19, 20 and 27 minutes, two of them
-stopped by DRT-1231), the slew step (24 minutes), the final report, GDS and
-views. The partition's whole `signoff` run took 15 minutes on 4 threads. The
-top's run took 54 minutes on 4 threads before the ECO stage and 21 minutes on
-10 threads after it (DRC most of it). Flat timing took 24 minutes.
-`make signoff` runs these in sequence. From these stages it should take about
-5 to 5.5 hours on 14 threads. That figure is an estimate, not a
-measurement. `make views` adds three timing views a level, a few minutes each.
+on a broken input. Measured on 14 threads, with at most a four-thread sign-off run beside each
+stage: the partition's tree, routing and first ECO pass took 1 h 12 min
+from placement (detailed routing 34.5 min), and its two ECO passes and views
+41 min 46 s. `make views` then built the top in 2 h 15 min: 1 h 12 min to its
+routed GDS (placement 9 min, tree 12 min, global routing 4 min, detailed
+routing 45 min), and 1 h 3 min for two runs of the ECO stage (one stopped by
+DRT-1231), the slew step, the final report, GDS and views. The partition's
+whole `signoff` run took 20 minutes on 4 threads, the top's 24 minutes on 8,
+and flat timing 22 minutes. From these stages `make signoff` should take about
+5 to 5.5 hours on 14 threads; that is an estimate, not a measurement.
 Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
 only at a fixed count.
 
