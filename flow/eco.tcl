@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 # the incremental router follows every net that the edits touch
 # repair_timing is not used here: on the routed database it stops building a net's tree from
 # guides that no longer reach its pins (RSZ-0074)
-# hold buffers on failing setup paths that hold no longer needs
+# hold buffers on failing setup paths, or on paths within a setup margin, that hold no longer needs
 # the tree step and global routing buffered the partition's write inputs for hold against
 # registers that, on routed parasitics, are clocked about 40 ps before the mean that the port
 # budgets count from, and the third pass then missed setup by 87 ps on those inputs; on each
@@ -38,14 +38,14 @@ foreach inst [$block getInsts] {
 # is removed, one a path in each pass, and the timing is read again
 # on the third pass's routed database this removed 174 buffers in three passes and took setup
 # from -88.1 to -26.7 ps (TNS -2,811 to -232 ps) with the parasitics of the nets left in place
-proc hold_buffer_removal { margin passes } {
+proc hold_buffer_removal { margin setup_margin passes } {
   set removed_nets {}
   set removed 0
   for { set pass 0 } { $pass < $passes } { incr pass } {
     # the paths' buffer outputs first, since reading hold slack afterwards updates the timing
     # graph under the path objects
     set path_buffers {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin] {
       set outputs {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -101,7 +101,9 @@ proc hold_buffer_removal { margin passes } {
 }
 # before the incremental router starts, which stops on a removed buffer's pin (GRT-0703); each
 # net that remains is then marked for it by reconnecting its driver
-set hold_removed_nets [hold_buffer_removal $::env(HOLD_SLACK_MARGIN) 4]
+# paths within 5 ps of setup count as failing: the partition's fifth pass left write_data[119] at
+# +0.04 ps on the flow's reading and -0.15 ps at sign-off, through three hold buffers
+set hold_removed_nets [hold_buffer_removal $::env(HOLD_SLACK_MARGIN) 5 4]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -119,34 +121,16 @@ foreach name [lsort -unique $hold_removed_nets] {
   }
 }
 
-# hold, with a delay buffer ahead of each endpoint short of the target
+# hold, with a delay buffer ahead of each endpoint short of the target, where setup allows
+# (flow/eco_hold.tcl)
 # flat timing reads hold inside a block up to 6 ps worse than the block alone; a level may set its
-# own target in ::eco_hold_target
+# own target in ::eco_hold_target, and an endpoint short of 6 ps gets its buffers whatever its setup
 set hold_target 6
 if { [info exists ::eco_hold_target] } {
   set hold_target $::eco_hold_target
 }
-set hold_buffers 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend endpoints [get_property $path endpoint]
-  }
-  if { [llength $endpoints] == 0 } {
-    break
-  }
-  foreach endpoint [lsort -unique $endpoints] {
-    set iterm [sta::sta_to_db_pin $endpoint]
-    if { $iterm == "NULL" } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-    incr hold_buffers
-  }
-}
-puts "eco: $hold_buffers hold buffers"
+source $::env(FLOW_DIR)/eco_hold.tcl
+set hold_buffers [eco_hold_buffers eco_hold $hold_target 6 4 {} 1]
 
 # setup, by swapping RVT cells on each failing path for their LVT twins, which share the layout
 set swaps 0

@@ -8,15 +8,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(FLOW_DIR)/route_retry.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/eco_hold.tcl
 set source_dir $::env(ECO_SOURCE_DIR)
-read_db $source_dir/6_final.odb
-# the flow's cell list, which the ORFS steps apply when they load a design and this script must
-# apply itself: the first trial, without it, buffered with HB1xp67
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_dir/6_final.spef
-}
+eco_read_routed $source_dir
 # the flow's constraints, sourced on the extracted parasitics as in the ECO stage
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
@@ -25,10 +20,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set db [ord::get_db]
+set masters [eco_masters]
 
 # input port buffers moved to their pins
 # the fifth try came out of routing with setup -29.3 ps at SS from write_meshlet[1] to write_ready
@@ -83,30 +76,106 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 global_route -start_incremental
 
-# hold on the ECO stage's extracted parasitics
-# the ECO stage's clock split comes after its hold edits and hangs some registers a level lower,
-# so hold is read again here, where every net but this step's own has its routed parasitics
-set hold_buffers 0
-for { set pass 0 } { $pass < 4 } { incr pass } {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 12] {
-    lappend endpoints [get_property $path endpoint]
+# port registers clocked late
+# sign-off holds the registers on port paths within 5% of the period (44.4 ps) of their mean at every
+# corner; on the sixth try one of 1,647, u_fetch_crossbar/fetch_rsp_valid, sat at 540.1 ps against a
+# mean of 490.1 ps at SS, on a south-edge leaf of four registers that the tree reached through about
+# 150 ps of wire over two levels, its leaf buffer alone taking 84 ps; each port register over the mean
+# by more than the limit less 8 ps gets a clock buffer of its own beside it, fed from the net above
+# its leaf buffer, where its setup slack (100 ps) and the hold slack of the paths that it launches
+# (80 ps) leave room for a clock up to a leaf buffer's delay earlier; the arrivals are read here, on
+# the routed parasitics, before any edit
+set port_limit [expr { 0.05 * 888.8 - 8.0 }]
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+    continue
   }
-  if { [llength $endpoints] == 0 } {
-    break
-  }
-  foreach endpoint [lsort -unique $endpoints] {
-    set iterm [sta::sta_to_db_pin $endpoint]
-    if { $iterm == "NULL" } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_slew_hold_$hold_buffers -net_name eco_slew_hold_net_$hold_buffers
-    incr hold_buffers
+  dict set register_clock_pins [[$iterm getInst] getName] $pin
+}
+set port_registers {}
+foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
+  [all_fanin -to [all_outputs] -flat -startpoints_only]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && [dict exists $register_clock_pins [[$iterm getInst] getName]] } {
+    dict set port_registers [[$iterm getInst] getName] [get_property [dict get $register_clock_pins [[$iterm getInst] getName]] arrival_max_rise]
   }
 }
-puts "eco slew: $hold_buffers hold buffers"
+if { [dict size $port_registers] == 0 } {
+  error "eco slew: no port registers found"
+}
+set port_total 0.0
+foreach arrival [dict values $port_registers] {
+  set port_total [expr { $port_total + $arrival }]
+}
+set port_mean [expr { $port_total / [dict size $port_registers] }]
+puts [format "eco slew: %d port registers, mean clock arrival %.1f ps" [dict size $port_registers] $port_mean]
+set late_moves {}
+set late_touched {}
+dict for {name arrival} $port_registers {
+  if { $arrival - $port_mean <= $port_limit } {
+    continue
+  }
+  set inst [$block findInst $name]
+  set clock_iterm [sta::sta_to_db_pin [dict get $register_clock_pins $name]]
+  set leaf_net [$clock_iterm getNet]
+  set leaf [$leaf_net getFirstOutput]
+  set setup 1e30
+  set hold 1e30
+  set clock_pin [dict get $register_clock_pins $name]
+  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
+    if { [get_full_name $pin] == [get_full_name $clock_pin] } {
+      continue
+    }
+    if { [get_property $pin direction] == "input" } {
+      set slack [get_property $pin slack_max]
+      if { [string is double -strict $slack] } {
+        set setup [expr { min($setup, $slack) }]
+      }
+    } else {
+      set slack [get_property $pin slack_min]
+      if { [string is double -strict $slack] } {
+        set hold [expr { min($hold, $slack) }]
+      }
+    }
+  }
+  set reason ""
+  if { $leaf == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[[$leaf getInst] getMaster] getName]] < 0 } {
+    set reason "its clock net has no tree buffer as driver"
+  } elseif { $setup < 100.0 || $hold < 80.0 } {
+    set reason [format "setup %.1f ps, launch hold %.1f ps" $setup $hold]
+  }
+  if { $reason != "" } {
+    puts [format "eco slew: port register %s at %.1f ps left: %s" $name $arrival $reason]
+    continue
+  }
+  lappend late_moves $inst $clock_iterm [[[$leaf getInst] findITerm A] getNet] $arrival
+  dict set late_touched [$leaf_net getName] 1
+}
+set late_index 0
+foreach {inst clock_iterm feed arrival} $late_moves {
+  while { [$block findInst eco_port_clock_$late_index] != "NULL" || [$block findNet eco_port_clock_net_$late_index] != "NULL" } {
+    incr late_index
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]] eco_port_clock_$late_index]
+  set net [odb::dbNet_create $block eco_port_clock_net_$late_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco slew: port register %s at %.1f ps now clocked by eco_port_clock_%d from %s" \
+    [$inst getName] $arrival $late_index [$feed getName]]
+}
+puts "eco slew: [expr { [llength $late_moves] / 4 }] late port registers given a clock buffer of their own"
+
+# hold on the ECO stage's extracted parasitics (flow/eco_hold.tcl), at the top's ECO target
+# the ECO stage's clock split comes after its hold edits and hangs some registers a level lower,
+# so hold is read again here, where every net but this step's own has its routed parasitics
+set hold_buffers [eco_hold_buffers eco_slew_hold 12 6 4 {} 1]
 report_worst_slack -min
 
 foreach {buffer new_x new_y} $buffer_moves {
@@ -117,58 +186,7 @@ puts "eco slew: [llength $moved_buffers] input port buffers moved to their pins"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
-# new and resized cells are legalized around the cells that stay
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName] && [lsearch -exact $moved_buffers $inst] < 0 } {
-    if { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco slew: [llength $changed] cells added or resized"
-foreach inst $changed {
-  puts "eco slew:   [$inst getName] [[$inst getMaster] getName]"
-}
-if { [llength $changed] == 0 } {
-  # nothing to route again; the database is written unchanged but for the fillers
-  global_route -end_incremental
-} else {
-  set touched {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco slew: [dict size $touched] nets rerouted"
-  global_route -end_incremental
-  # a pin without access point (DRT-1231) lists its net and stops this step, which make then runs
-  # again (flow/route_retry.tcl)
-  detailed_route_listing "eco slew" $::env(RESULTS_DIR)/6_eco_slew_reroute_nets.txt \
-    -output_drc $::env(REPORTS_DIR)/6_eco_slew_drc.rpt -verbose 1 -droute_end_iter 24
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-report_worst_slack -max
-report_worst_slack -min
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# new and resized cells legalized and routed, with the leaf nets that gave a register away
+eco_route_changed "eco slew" 6_eco_slew $masters $moved_buffers [dict keys $late_touched]
+eco_finish
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

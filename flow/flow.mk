@@ -33,7 +33,7 @@ PLACE_INPUTS = flow/pre_resize.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/
   flow/post_global_place.tcl flow/post_detail_place.tcl flow/sdc_check.tcl flow/post_place_reports.tcl flow/save_image.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl flow/post_final_report.tcl
 VIEW_INPUTS = flow/abstract.tcl
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_hold.tcl
 
 digest_bank_rtl = $(SYNTH_INPUTS) flow/attribute_bank/config.mk
 digest_bank_synth = flow/common.mk flow/attribute_bank/config.mk constraints/attribute_bank/func.sdc
@@ -46,7 +46,8 @@ digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phono
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
 digest_top_route = $(ROUTE_INPUTS) flow/phonolite_mac/route.mk constraints/phonolite_mac/flow.sdc
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
-digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_slew.tcl
+digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_slew.tcl flow/eco_setup_slack.tcl \
+  flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
 
 $(DIGESTS)/%: FORCE
 	@mkdir -p $(@D)
@@ -166,14 +167,15 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
 eco-top: $(TOP_FINAL)/6_final.gds
 
 # the shared ECO stage, then input port buffers and a slew repair on the ECO stage's extracted
-# parasitics, with its own final report; a step whose detailed route meets a pin without access
+# parasitics, with its own final report, then hold repair under shift's constraints, with the
+# flow's setup slack read just before in a session of its own (flow/eco_shift.tcl); a step whose detailed route meets a pin without access
 # point (DRT-1231) lists that pin's net and stops, as does, once, a step whose route ends with
 # violations, which lists their signal nets; the step then runs again from its input with the listed
 # nets rerouted, at most five times in all (flow/route_retry.tcl)
 eco_run_listing = rm -f $(TOP_FINAL)/$(2) $(TOP_FINAL)/$(2).drc; \
 	for attempt in 1 2 3 4 5; do \
 	  listed=$$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l); \
-	  $(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(3)_$$attempt ECO_SOURCE_DIR=$(4) && break; \
+	  $(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(3)_$$attempt ECO_SOURCE_DIR=$(4) $(5) && break; \
 	  if [ $$attempt -eq 5 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
 	done
 
@@ -182,6 +184,10 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
 	$(call eco_run_listing,eco_top.tcl,6_eco_reroute_nets.txt,6_eco,$(TOP_RESULTS))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
 	$(call eco_run_listing,eco_slew.tcl,6_eco_slew_reroute_nets.txt,6_eco_slew,$(TOP_FINAL))
+	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
+	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_setup_slack.tcl RUN_LOG_NAME_STEM=6_eco_setup_slack \
+	  ECO_SOURCE_DIR=$(TOP_FINAL)
+	$(call eco_run_listing,eco_shift.tcl,6_eco_shift_reroute_nets.txt,6_eco_shift,$(TOP_FINAL),SHIFT_SDC_FILE=$(CURDIR)/constraints/phonolite_mac/shift.sdc)
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 abstract-top: $(TOP_VIEWS)/phonolite_mac.lef
