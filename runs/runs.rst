@@ -242,6 +242,17 @@ figures before and after.
      - 0
      - 5,139 um2 (55.9%)
      - `Partition route, fifth pass <bank_route_fifth.rst>`_
+   * - ``attribute_bank`` sixth pass, built by make
+     - ``a767f60``, flow ``a14c773``
+     - GDS after two ECO passes, views and two whole sign-off runs,
+       SIGNOFF PASS
+     - +5.5 ps (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - 0
+     - 5,138.5 um2
+     - `Partition route, sixth pass <bank_route_sixth.rst>`_
    * - ``phonolite_mac`` sixth try, on the fifth pass's views
      - ``92416ae``, flow ``01c0fa5``
      - GDS after the ECO stage and slew step, views and a whole sign-off run

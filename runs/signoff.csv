@@ -5,18 +5,18 @@ attribute_bank,bench_march_cycles,2585
 attribute_bank,bench_prim_rate_pct,99
 attribute_bank,bench_register_access_cycles,5
 attribute_bank,bench_write_rate_pct,99
-attribute_bank,cell_area_um2,5138.79
+attribute_bank,cell_area_um2,5138.5
 attribute_bank,core_area_um2,19410.1
 attribute_bank,die_area_um2,20020
 attribute_bank,excepted_endpoints,0
 attribute_bank,exceptions,8
-attribute_bank,hold_slack_ns,0.005904
+attribute_bank,hold_slack_ns,0.004837
 attribute_bank,period_ns,0.8888
-attribute_bank,power_mw,37.1179
-attribute_bank,setup_slack_ns,-0.000147
+attribute_bank,power_mw,37.1166
+attribute_bank,setup_slack_ns,0.005502
 attribute_bank,synth_cells,25304
 attribute_bank,timed_endpoints,36575
-attribute_bank,wire_length_um,390723
+attribute_bank,wire_length_um,390717
 phonolite_mac,bench_fetch_latency_cycles,6
 phonolite_mac,bench_fetch_rate_pct,100
 phonolite_mac,bench_march_cycles,2585

@@ -1,0 +1,105 @@
+Partition route, sixth pass
+===========================
+
+The fifth pass's whole sign-off run had one setup miss left: -0.15 ps at SS
+from ``write_data[119]`` to ``write_data_q[119]``, through three hold buffers,
+where the flow's extraction read +0.04 ps. A session on that database with the
+flow's constraints read the path's hold at +38.9 ps at FF, and the last hold
+buffer (``hold9276``) at 17.7 ps of it::
+
+   D setup 0.039413 hold 38.927139
+   hold9276 Y setup 0.039413 hold 38.927139 arr_min 223.976791 A 208.888763
+
+Changes
+-------
+
+Commit ``a14c773``:
+
+- The ECO stage (``flow/eco.tcl``) takes hold buffers off paths within 5 ps
+  of setup, not only off failing ones, where hold keeps the flow's 10 ps
+  margin.
+- The ECO steps share one hold-buffer procedure (``flow/eco_hold.tcl``). An
+  endpoint at or above 6 ps of hold only lacks margin, and gets a buffer only
+  while its setup slack, less 50 ps for each buffer, stays at 10 ps or more.
+  The partition's target is 6 ps, so this changes nothing here; it is written
+  for the top's 12 ps target.
+
+Build
+-----
+
+``make abstract-bank FLOW_CORES=10`` from the files of commit ``a14c773``
+took 50 min 24 s from the routed database before the ECO stage (the tree,
+routing and that database repeat the fourth and fifth passes). Make's pass
+loop stopped after the second pass, whose final report met setup and hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Edits
+     - Router violations by iteration
+     - Flow's reading after the pass
+   * - first
+     - 9 hold buffers removed, 113 added on 111 endpoints, 26 cells to LVT,
+       22 leaves split or registers buffered, 291 nets rerouted
+     - 2,324, 246, 176, 34, 4, 4, 0
+     - setup -2.86 ps, hold -9.34 ps at FF, with the constraints sourced
+       afresh
+   * - second
+     - 2 hold buffers removed, 366 added on 360 endpoints, 75 cells to LVT,
+       no clock edit, 726 nets rerouted
+     - 1,172, 256, 212, 6, 3, 3, 0
+     - setup +5.01 ps (``write_data_q[14]``), hold +4.84 ps at FF (final
+       report)
+
+Sign-off
+--------
+
+The whole sign-off run on this database (``signoff run
+signoff/attribute_bank.toml -j 4 --record``, 18 minutes beside the top's
+routing) failed only on its pending row::
+
+   FAIL  slack        54 of 55 items passed, 618 s
+   SIGNOFF FAIL attribute_bank (not signed off): 26 passed; failed: slack
+
+   {'name': 'pending/*', 'status': 'fail', 'text': 'nothing fails under the pending row attribute_bank:slack: remove the row'}
+
+Setup was +5.5 ps and hold +4.8 ps, every other check passed, and the
+``attribute_bank:slack`` row was removed from ``signoff/pending``. The second
+whole run, with no pending row for the partition, is recorded below.
+
+The second whole run (``signoff run signoff/attribute_bank.toml -j 4
+--record``, 17 min 38 s beside the top's routing) passed::
+
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off at its targets: DRC, LVS, equivalence,
+crossings, gate simulation, clocks, electrical, slack, IR drop and mutants
+all pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fifth pass
+     - Sixth pass
+   * - Setup at SS
+     - -0.15 ps (``write_data[119]``)
+     - +5.5 ps
+   * - Hold at FF
+     - +5.9 ps
+     - +4.8 ps
+   * - Standard cells (besides 3,149 taps)
+     - 32,875
+     - 32,872 (final report's cell type table)
+   * - Cell area
+     - 5,138.8 um2
+     - 5,138.5 um2
+   * - Power (sign-off's figure)
+     - 37.12 mW
+     - 37.12 mW
+
+The picture is the final database, drawn by ``flow/save_image.tcl``:
+
+.. image:: attribute_bank_route_sixth.png
+   :width: 400
