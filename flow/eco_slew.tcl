@@ -78,13 +78,19 @@ global_route -start_incremental
 
 # port registers clocked late
 # sign-off holds the registers on port paths within 5% of the period (44.4 ps) of their mean at every
-# corner; on the sixth try one of 1,647, u_fetch_crossbar/fetch_rsp_valid, sat at 540.1 ps against a
-# mean of 490.1 ps at SS, on a south-edge leaf of four registers that the tree reached through about
-# 150 ps of wire over two levels, its leaf buffer alone taking 84 ps; each port register over the mean
-# by more than the limit less 8 ps gets a clock buffer of its own beside it, fed from the net above
-# its leaf buffer, where its setup slack (100 ps) and the hold slack of the paths that it launches
-# (80 ps) leave room for a clock up to a leaf buffer's delay earlier; the arrivals are read here, on
-# the routed parasitics, before any edit
+# corner, for each clock; on the sixth try one of 1,647 on clk, u_fetch_crossbar/fetch_rsp_valid, sat
+# at 540.1 ps against a mean of 490.1 ps at SS, on a south-edge leaf of four registers that the tree
+# reached through about 150 ps of wire over two levels, its leaf buffer alone taking 84 ps; each clk
+# port register over the mean by more than the limit less 8 ps gets a clock buffer of its own beside
+# it, fed from the net above its leaf buffer, where its setup slack (100 ps) leaves room for a clock
+# up to a leaf buffer's delay earlier; the hold repair below then sees the paths that it launches
+# (a first trial that also asked 80 ps of hold there, and took every register for a port register,
+# moved one of 210: the scan paths from the registers' outputs had 15 to 40 ps of hold); the
+# arrivals are read here, on the routed parasitics, before any edit
+# the clk registers on port paths: those that the functional inputs reach and those that reach the
+# functional outputs; the scan ports and test controls, whose free case analysis in the flow's
+# constraints reaches every register, the resets, and the register port's ports, timed to reg_clk
+# with a limit of its own (0.5 ns), are left out, as is a scan input pin
 set port_limit [expr { 0.05 * 888.8 - 8.0 }]
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -94,12 +100,36 @@ foreach pin [all_registers -clock_pins] {
   }
   dict set register_clock_pins [[$iterm getInst] getName] $pin
 }
+set other_ports {clk reg_clk scan_in* scan_out* scan_en scan_mode bist_mode rst_n reg_rst_n reg_req reg_write reg_addr*
+  reg_wdata* bist_start reg_ack reg_rdata* bist_done bist_fail}
+set port_inputs {}
+set port_outputs {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  set other 0
+  foreach pattern $other_ports {
+    if { [string match $pattern $name] } {
+      set other 1
+    }
+  }
+  if { $other } {
+    continue
+  }
+  if { [get_property $port direction] == "input" } {
+    lappend port_inputs $port
+  } else {
+    lappend port_outputs $port
+  }
+}
 set port_registers {}
-foreach pin [concat [all_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
-  [all_fanin -to [all_outputs] -flat -startpoints_only]] {
+foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] [get_fanin -to $port_outputs -flat -startpoints_only]] {
   set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm != "NULL" && [dict exists $register_clock_pins [[$iterm getInst] getName]] } {
-    dict set port_registers [[$iterm getInst] getName] [get_property [dict get $register_clock_pins [[$iterm getInst] getName]] arrival_max_rise]
+  if { $iterm == "NULL" || [[$iterm getMTerm] getName] in {SI SE} } {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  if { [dict exists $register_clock_pins $name] } {
+    dict set port_registers $name [get_property [dict get $register_clock_pins $name] arrival_max_rise]
   }
 }
 if { [dict size $port_registers] == 0 } {
@@ -122,29 +152,20 @@ dict for {name arrival} $port_registers {
   set leaf_net [$clock_iterm getNet]
   set leaf [$leaf_net getFirstOutput]
   set setup 1e30
-  set hold 1e30
   set clock_pin [dict get $register_clock_pins $name]
   foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
-    if { [get_full_name $pin] == [get_full_name $clock_pin] } {
-      continue
-    }
-    if { [get_property $pin direction] == "input" } {
+    if { [get_full_name $pin] != [get_full_name $clock_pin] && [get_property $pin direction] == "input" } {
       set slack [get_property $pin slack_max]
       if { [string is double -strict $slack] } {
         set setup [expr { min($setup, $slack) }]
-      }
-    } else {
-      set slack [get_property $pin slack_min]
-      if { [string is double -strict $slack] } {
-        set hold [expr { min($hold, $slack) }]
       }
     }
   }
   set reason ""
   if { $leaf == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[[$leaf getInst] getMaster] getName]] < 0 } {
     set reason "its clock net has no tree buffer as driver"
-  } elseif { $setup < 100.0 || $hold < 80.0 } {
-    set reason [format "setup %.1f ps, launch hold %.1f ps" $setup $hold]
+  } elseif { $setup < 100.0 } {
+    set reason [format "setup %.1f ps" $setup]
   }
   if { $reason != "" } {
     puts [format "eco slew: port register %s at %.1f ps left: %s" $name $arrival $reason]
