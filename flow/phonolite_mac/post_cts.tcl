@@ -60,17 +60,35 @@ proc shift_clock_means { mux_name shift_pin func_pin } {
 lassign [shift_clock_means $mux_name $shift_pin $func_pin] clk_mean shift_mean domain_count
 puts [format "shift clock: clk registers %.1f ps, %d register-domain registers in shift %.1f ps" \
   $clk_mean $domain_count $shift_mean]
+# the delay buffer nearest the multiplexer's shift input on the chain that feeds that input alone,
+# looking past other buffers: the seventh try's placement repair put a wire buffer
+# (u_reg_clock_mux/wire6816, BUFx10) between the chain and the pin, where this step stopped without
+# bypassing any of the 32 delay buffers that feed that input alone, and left the domain 472 ps after clk's mean in shift
+proc shift_delay_buffer { mux shift_pin } {
+  set feed [[$mux findITerm $shift_pin] getNet]
+  while { $feed != "NULL" } {
+    set driver [driver_inst $feed]
+    if { $driver == "NULL" || [llength [$feed getITerms]] != 2 } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [lsearch -exact $::env(CTS_BUF_LIST) $master] >= 0 || [string match *delaybuf* [$driver getName]] } {
+      return [$driver getName]
+    }
+    if { ![string match BUF* $master] } {
+      return ""
+    }
+    set feed [input_net $driver]
+  }
+  return ""
+}
 set bypassed 0
 while { $shift_mean - $clk_mean >= $::env(UNGATED_TRUNK_TOLERANCE) } {
-  set feed [[$mux findITerm $shift_pin] getNet]
-  set driver [driver_inst $feed]
-  if { $driver == "NULL" || [llength [$feed getITerms]] != 2 } {
+  set name [shift_delay_buffer $mux $shift_pin]
+  if { $name == "" } {
     break
   }
-  if { [lsearch -exact $::env(CTS_BUF_LIST) [[$driver getMaster] getName]] < 0 && ![string match *delaybuf* [$driver getName]] } {
-    break
-  }
-  bypass_buffer [$driver getName]
+  bypass_buffer $name
   incr bypassed
   lassign [shift_clock_means $mux_name $shift_pin $func_pin] clk_mean shift_mean domain_count
 }
