@@ -20,7 +20,6 @@ report_worst_slack -max
 report_worst_slack -min
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set masters [eco_masters]
 
 # input port buffers moved to their pins
@@ -76,122 +75,10 @@ foreach bterm [$block getBTerms] {
 remove_fillers
 global_route -start_incremental
 
-# port registers clocked late
-# sign-off holds the registers on port paths within 5% of the period (44.4 ps) of their mean at every
-# corner, for each clock; on the sixth try one of 1,647 on clk, u_fetch_crossbar/fetch_rsp_valid, sat
-# at 540.1 ps against a mean of 490.1 ps at SS, on a south-edge leaf of four registers that the tree
-# reached through about 150 ps of wire over two levels, its leaf buffer alone taking 84 ps; each clk
-# port register over the mean by more than the limit less 8 ps gets a clock buffer of its own beside
-# it, fed from the net above its leaf buffer, where its setup slack (100 ps) leaves room for a clock
-# up to a leaf buffer's delay earlier; the hold repair below then sees the paths that it launches
-# (a first trial that also asked 80 ps of hold there, and took every register for a port register,
-# moved one of 210: the scan paths from the registers' outputs had 15 to 40 ps of hold); the
-# arrivals are read here, on the routed parasitics, before any edit
-# the clk registers on port paths: those that the functional inputs reach and those that reach the
-# functional outputs; the scan ports and test controls, whose free case analysis in the flow's
-# constraints reaches every register, the resets, and the register port's ports, timed to reg_clk
-# with a limit of its own (0.5 ns), are left out, as is a scan input pin
-set port_limit [expr { 0.05 * 888.8 - 8.0 }]
-set register_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
-    continue
-  }
-  dict set register_clock_pins [[$iterm getInst] getName] $pin
-}
-set other_ports {clk reg_clk scan_in* scan_out* scan_en scan_mode bist_mode rst_n reg_rst_n reg_req reg_write reg_addr*
-  reg_wdata* bist_start reg_ack reg_rdata* bist_done bist_fail}
-set port_inputs {}
-set port_outputs {}
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  set other 0
-  foreach pattern $other_ports {
-    if { [string match $pattern $name] } {
-      set other 1
-    }
-  }
-  if { $other } {
-    continue
-  }
-  if { [get_property $port direction] == "input" } {
-    lappend port_inputs $port
-  } else {
-    lappend port_outputs $port
-  }
-}
-set port_registers {}
-foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] [get_fanin -to $port_outputs -flat -startpoints_only]] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm == "NULL" || [[$iterm getMTerm] getName] in {SI SE} } {
-    continue
-  }
-  set name [[$iterm getInst] getName]
-  if { [dict exists $register_clock_pins $name] } {
-    dict set port_registers $name [get_property [dict get $register_clock_pins $name] arrival_max_rise]
-  }
-}
-if { [dict size $port_registers] == 0 } {
-  error "eco slew: no port registers found"
-}
-set port_total 0.0
-foreach arrival [dict values $port_registers] {
-  set port_total [expr { $port_total + $arrival }]
-}
-set port_mean [expr { $port_total / [dict size $port_registers] }]
-puts [format "eco slew: %d port registers, mean clock arrival %.1f ps" [dict size $port_registers] $port_mean]
-set late_moves {}
-set late_touched {}
-dict for {name arrival} $port_registers {
-  if { $arrival - $port_mean <= $port_limit } {
-    continue
-  }
-  set inst [$block findInst $name]
-  set clock_iterm [sta::sta_to_db_pin [dict get $register_clock_pins $name]]
-  set leaf_net [$clock_iterm getNet]
-  set leaf [$leaf_net getFirstOutput]
-  set setup 1e30
-  set clock_pin [dict get $register_clock_pins $name]
-  foreach pin [get_pins -of_objects [get_cells -of_objects $clock_pin]] {
-    if { [get_full_name $pin] != [get_full_name $clock_pin] && [get_property $pin direction] == "input" } {
-      set slack [get_property $pin slack_max]
-      if { [string is double -strict $slack] } {
-        set setup [expr { min($setup, $slack) }]
-      }
-    }
-  }
-  set reason ""
-  if { $leaf == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[[$leaf getInst] getMaster] getName]] < 0 } {
-    set reason "its clock net has no tree buffer as driver"
-  } elseif { $setup < 100.0 } {
-    set reason [format "setup %.1f ps" $setup]
-  }
-  if { $reason != "" } {
-    puts [format "eco slew: port register %s at %.1f ps left: %s" $name $arrival $reason]
-    continue
-  }
-  lappend late_moves $inst $clock_iterm [[[$leaf getInst] findITerm A] getNet] $arrival
-  dict set late_touched [$leaf_net getName] 1
-}
-set late_index 0
-foreach {inst clock_iterm feed arrival} $late_moves {
-  while { [$block findInst eco_port_clock_$late_index] != "NULL" || [$block findNet eco_port_clock_net_$late_index] != "NULL" } {
-    incr late_index
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]] eco_port_clock_$late_index]
-  set net [odb::dbNet_create $block eco_port_clock_net_$late_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $clock_iterm disconnect
-  $clock_iterm connect $net
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "eco slew: port register %s at %.1f ps now clocked by eco_port_clock_%d from %s" \
-    [$inst getName] $arrival $late_index [$feed getName]]
-}
-puts "eco slew: [expr { [llength $late_moves] / 4 }] late port registers given a clock buffer of their own"
+# no clock edit here: giving each late port register a clock buffer of its own, fed from the net
+# above its leaf, loaded that net with 36 buffer inputs on the seventh try (52 sinks, 155 fF,
+# 184 ps of slew at SS), and the leaves below it came out up to 189 ps slower, with setup
+# -68.9 ps at bank_3/rst_n and hold -80.8 ps at FF on the flow's extraction
 
 # hold on the ECO stage's extracted parasitics (flow/eco_hold.tcl), at the top's ECO target
 # the ECO stage's clock split comes after its hold edits and hangs some registers a level lower,
@@ -207,7 +94,7 @@ puts "eco slew: [llength $moved_buffers] input port buffers moved to their pins"
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
-# new and resized cells legalized and routed, with the leaf nets that gave a register away
-eco_route_changed "eco slew" 6_eco_slew $masters $moved_buffers [dict keys $late_touched]
+# new, resized and moved cells legalized and routed
+eco_route_changed "eco slew" 6_eco_slew $masters $moved_buffers {}
 eco_finish
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
