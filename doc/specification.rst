@@ -551,13 +551,16 @@ The flow builds each tree with the stock tree builder and then adjusts it.
        lanes 0 and 1 behind 14 such buffers, 63 ps after the port registers'
        mean
    * - At the top, after the first repair, the delay buffers that feed the
-       register domain's clock multiplexer's ``clk`` input alone are bypassed
-       while that domain, clocked through it in ``shift``, stays 10 ps or more
+       register domain's clock multiplexer's ``clk`` input alone are bypassed,
+       looking past any repair buffer between them and the pin, while that
+       domain, clocked through it in ``shift``, stays 10 ps or more
        later than the mean of the ``clk`` registers; its chain is then
        repaired for hold once more
      - the builder balances that input as a sink of ``clk``: in the second
        routed try ``clk`` reached it 311 ps after the mean, and the domain's
-       port skew in ``shift`` was 389 ps
+       port skew in ``shift`` was 389 ps; on the seventh try a wire buffer
+       from the placement repair stood between the chain and the pin, and
+       a step that stopped there left the domain 472 ps late
 
 Hold repair adds buffers on the partition's scan inputs and chains and on
 the macro inputs, whose hold requirement is 50 ps.
@@ -574,6 +577,37 @@ because its new nets have no parasitics until they are routed. The
 partition's ECO stage therefore runs a second time on its own routed and
 extracted result, and the top's slew step repairs hold on the ECO stage's
 extraction before its own edits.
+
+A hold buffer from the ECO steps goes ahead of an endpoint whose hold slack is
+short of the step's target (6 ps in the partition, 12 ps at the top). An
+endpoint at or above 6 ps only lacks margin: it gets a buffer only while its
+setup slack, less 50 ps for each buffer that it would then carry, stays at
+10 ps or more. On the top's sixth try two such buffers on the table's read
+address took setup there from +31.6 to -17.8 ps at sign-off. The ECO stage
+also takes hold buffers off paths within 5 ps of setup where hold keeps
+10 ps: the partition's fifth pass left ``write_data[119]`` at +0.04 ps on the
+flow's reading and -0.15 ps at sign-off.
+
+The flow's constraints time the register domain from ``reg_clk``, and its
+crossings into the ``clk`` domain have no hold check there. In ``shift`` the
+domain runs on ``clk`` behind its clock multiplexer, and on the sixth try it
+was clocked up to 112 ps ahead of the ``clk`` registers that read it (hold
+-58.9 ps at FF on 14 endpoints at sign-off). The top's last ECO step therefore
+reads ``shift``'s constraints alone and repairs hold to 12 ps. It keeps the
+setup slack of each endpoint under the flow's constraints, which a session of
+its own reads first, because the constraints helper refuses to read one
+mode's port budgets after another's.
+
+Sign-off holds the registers on port paths within 44.4 ps of their mean
+clock arrival. One register, ``u_fetch_crossbar/fetch_rsp_valid``, stood
+50.0 ps over on the sixth try's final database and 47.6 ps over on the
+seventh try's routed database, on a
+south-edge leaf that the tree reached through about 150 ps of wire. A slew
+step edit that gave each late port register a clock buffer of its own, fed
+from the net above its leaf, was tried on the seventh try and taken out: 36
+such buffers loaded that net to 155 fF and 184 ps of slew at SS, and the
+leaves below it came out up to 189 ps slower. The fix belongs to the tree
+step, where that leaf's feed can be placed nearer its sinks; it is open.
 
 Power grid
 ----------
@@ -614,11 +648,11 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,308 with its 4 macros
      - 5,670
      -
-   * - ``attribute_bank``, routed (fifth pass, built by ``make
-       abstract-bank``, final database after two ECO passes)
-     - 32,875 standard cells besides 3,149 taps
+   * - ``attribute_bank``, routed and signed off (sixth pass, built by
+       ``make abstract-bank``, final database after two ECO passes)
+     - 32,872 standard cells besides 3,149 taps
      - 5,738 scan flops
-     - 5,139 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed,
+     - 5,138.5 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed,
        55.9% routed
    * - ``phonolite_mac`` at 32 chunks, synthesized
      - 23,578 with its 8 macros

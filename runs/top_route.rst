@@ -734,3 +734,124 @@ flat. Hold misses by 6.4 ps at FF inside ``bank_1`` (``write_data_q[22]``),
 where the partition alone reads +5.9 ps, and in ``shift`` as above. Not done:
 the ``shift`` hold repair and a hold target that spares the table's read
 address; both need a new top build.
+
+Seventh try, on the partition's sixth pass
+------------------------------------------
+
+The top was built by ``make views FLOW_CORES=10`` from the committed files of
+commit ``fb84629`` on the signed-off partition's views (`Partition route,
+sixth pass <bank_route_sixth.rst>`_). Against the sixth try:
+
+- ECO hold buffers spare setup (``flow/eco_hold.tcl``): an endpoint at 6 ps
+  of hold or more gets a buffer only while its setup slack, less 50 ps a
+  buffer, stays at 10 ps.
+- The slew step gives each ``clk`` port register more than 36.4 ps over the
+  port registers' mean a clock buffer of its own, fed from above its leaf,
+  where its setup slack is 100 ps or more.
+- A last ECO step repairs hold under ``shift``'s constraints
+  (``flow/eco_shift.tcl``), sparing the setup slack that the flow's
+  constraints leave, read just before in a session of its own
+  (``flow/eco_setup_slack.tcl``). A trial on the sixth try's final database
+  put 77 buffers on the 14 endpoints behind
+  ``u_register_port/request_select`` and read ``shift`` hold +12.0 ps, with
+  a clean detailed route.
+
+The first start (commit ``a14c773``) was stopped twice. Its detailed route
+was killed by the kernel for memory (signal 9, 13 minutes in), while the
+partition's sign-off run and a trial of the slew step ran beside it. The
+second start showed at its tree step::
+
+   shift clock: clk registers 486.8 ps, 53 register-domain registers in shift 958.5 ps
+   shift clock: 0 buffers bypassed, register domain in shift 958.5 ps, clk registers 486.8 ps
+
+The placement repair had put a wire buffer (``u_reg_clock_mux/wire6816``,
+BUFx10) between the tree builder's delay chain and the clock multiplexer's
+shift input, and the step took only a delay or tree buffer as that pin's
+driver. It was stopped, and commit ``fb84629`` walks past such buffers to
+the nearest delay buffer on the chain that feeds the pin alone (25 of them;
+the next ones up also feed two other sinks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis, floorplan, placement
+     - 5 min
+     - as in the sixth try
+   * - clock tree and repair
+     - 8 min
+     - 4,641 hold buffers in the first repair, 165 in the second; setup
+       -39.4 ps on placement parasitics; the shift clock step bypassed 25
+       delay buffers and left the register domain in ``shift`` at 564.3 ps
+       against a ``clk`` mean of 487.6 ps
+   * - global route and repair
+     - 4.7 min
+     - no overflow (M2 17.2%, M3 36.5%, M4 12.1%, M5 32.6%, M6 8.8%, M7
+       11.8%)
+   * - detailed route
+     - 47 min
+     - 8,712, 1,515, 1,167, 69, 30 ... 2, 1, 0 violations
+   * - fill, final report, GDS, picture
+     - 2.5 min
+     - flow's extraction: setup -3.65 ps at SS
+       (``u_chunk_allocator/range_select[17]``), hold -9.41 ps at FF
+       (``u_fetch_pipeline/lookup_attr[2]``)
+
+The chain to the routed top took 1 h 8 min on 10 threads (``make`` started
+14:25:14, the base GDS was written at 15:33).
+
+A sign-off run of two checks on this database (``signoff run
+signoff/phonolite_mac.toml -j 3 -D variant=base --only clocks,slack --out
+build/signoff_top_base_s8``, 20 minutes beside the ECO stage) read:
+
+- Setup -1.4 ps at SS (``write_meshlet[1]`` to
+  ``u_chunk_allocator/range_select[17]``, 2 endpoints). Hold -12.5 ps at FF in
+  ``func`` (``fetch_attr[2]`` to ``u_fetch_pipeline/lookup_attr[2]``, 34
+  endpoints) and -10.3 ps in ``shift`` on the same path; the register
+  domain's crossings no longer miss in ``shift``.
+- Port register skew 47.6 ps at SS against 44.4 on one register
+  (``u_fetch_crossbar/fetch_rsp_valid``, 484.4 ps against a mean of 436.8).
+- Clock slew 188.2 ps at TT on ``u_register_port/bist_fail_any``, a register
+  hung on an upper net of the register tree, which the ECO stage's clock step
+  takes.
+
+.. image:: phonolite_mac_route_seventh.png
+   :width: 400
+
+The first ECO chain (commit ``fb84629``) ran the ECO stage and the slew step
+and was stopped in its shift step:
+
+- ECO stage (27 minutes with its final report): it read setup -1.5 ps and
+  hold -11.9 ps on the flow's constraints sourced afresh, added 490 hold
+  buffers on 450 endpoints, spared 4 table read-address inputs whose setup
+  slack could not pay for a buffer (hold 8.4 to 11.6 ps, setup 65 to 99 ps),
+  swapped no cell, and buffered one register on an upper net of the register
+  tree (``clknet_2_3_1_clk_regs``); 942 nets rerouted, router 1,208, 299,
+  295, 6, 2, 2, 0. Final report: setup -2.76 ps
+  (``u_chunk_allocator/range_select[17]``), hold +17.7 ps.
+- Slew step: 36 port registers more than 36.4 ps over the port registers'
+  mean (463.3 ps on the flow's reading) each got a clock buffer fed from the
+  net above their leaf, ``fetch_rsp_valid`` among them; 138 hold buffers on
+  92 endpoints; the buffers of ``write_meshlet[1]`` and ``write_meshlet[3]``
+  moved 130 um to their pins. The final report then read setup -68.9 ps at
+  ``bank_3/rst_n`` and hold -15.7 ps at FF.
+
+A session on that result with the flow's constraints showed the cause::
+
+       9   41.52   54.73   39.44  364.77 ^ clkbuf_2_0_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+      52  155.28  183.81   72.97  437.74 ^ clkbuf_2_0_1_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+       3   12.98   31.50  189.17  626.91 ^ clkbuf_leaf_50_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+                                  -68.88   slack (VIOLATED)    (u_core_reset/sync_stage[1] to bank_3/rst_n, SS)
+                                  -80.84   slack (VIOLATED)    (beat_data[333] to u_fetch_pipeline/entry_attr[0] SI, FF)
+
+The 36 new buffers hung on ``clknet_2_0_1_clk_regs``, which then drove 52
+sinks and 155 fF at 184 ps of slew, and every leaf below it came out up to
+189 ps slower. The step read those arrivals without parasitics on the
+changed net, so it could not see this. The clock edit was taken out (commit
+``0a4b232``), and ``make views FLOW_CORES=14`` ran the ECO chain again from
+the routed database.
+
+The second ECO chain was running when this record was last written; its
+results are not yet part of it.

@@ -10,24 +10,21 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, fifth pass](runs/attribute_bank_route_fifth.png)
+![Routed partition attribute_bank, sixth pass, signed off](runs/attribute_bank_route_sixth.png)
 
 ![Routed top phonolite_mac, sixth try, before its ECO stage](runs/phonolite_mac_route_sixth.png)
 
-The design is **not signed off**. Both levels were built by `make` from the
-committed files on 14 threads. The partition's fifth pass (`make
-abstract-bank`, 41 min 46 s from its routed database, `runs/bank_route_fifth.rst`)
-splits the clock leaves whose sinks read over 60 ps of slew in the ECO stage,
-which then runs a second time on its own result. Its whole `signoff` run passed
-25 checks, clocks among them now (clock slew 51.1 ps at TT, port skew 20.5 ps),
-and misses setup by 0.15 ps on one input (`write_data[119]`). The top's sixth
-try on those views (`make views`, 2 h 15 min, `runs/top_route.rst`) routed
-clean, and its whole run passed 23 checks with DRC, LVS and routing clean and
-clock slew passing. Setup misses by 17.8 ps at the table's read address, hold
-in `shift` by 58.9 ps, port register skew by 5.6 ps on one register, and
-levels and the bench's write rate are open. The open items are listed in
-`signoff/pending` and below. The RTL is frozen at its content of commit
-92416ae (specification, RTL freeze).
+The design is **not signed off** as a whole. The partition `attribute_bank`
+is: its sixth pass (`make abstract-bank FLOW_CORES=10`, 50 min from its routed
+database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
+`signoff` run (27 checks passed, setup +5.5 ps, hold +4.8 ps). The top's
+sixth try (`runs/top_route.rst`) routed clean and passed 23 checks, but
+missed setup by 17.8 ps at the table's read address, hold in `shift` by
+58.9 ps and port register skew by 5.6 ps on one register. The top's seventh
+try on the signed-off partition's views is recorded in `runs/top_route.rst`
+as far as it has run. The open items are listed in `signoff/pending` and
+below. The RTL is frozen at its content of commit 92416ae (specification,
+RTL freeze).
 
 ## Targets
 
@@ -41,9 +38,9 @@ levels and the bench's write rate are open. The open items are listed in
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 163,779 routed standard cells with tree and repair buffers, counted by the targets script | `runs/targets.rst`, sixth try |
-| Setup WNS at SS, partition | 0 | -0.15 ps on one endpoint (open) | `runs/bank_route_fifth.rst` (flow 01c0fa5) |
-| Hold WNS, partition | 0 | +5.9 ps | `runs/bank_route_fifth.rst` |
-| Partition DRC, LVS, equivalence, crossings, gate simulation, electrical | clean | pass in the whole run | `runs/bank_route_fifth.rst` |
+| Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
+| Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
 | Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
@@ -67,11 +64,6 @@ levels and the bench's write rate are open. The open items are listed in
   multiplexer and left the domain 33 ps after the `clk` mean in `shift`. No
   repair step reads `shift`'s constraints, and the constraints helper refuses
   to read them after the flow's in one session.
-- Partition setup: -0.15 ps on `write_data[119]`, through three hold buffers
-  that no ECO pass removes, since the flow read +0.04 ps.
-- `make abstract-bank` from the committed files runs a third ECO pass that this
-  build did not run (its first try stopped on a name clash, since fixed), so the
-  next build of both levels will differ from the recorded one.
 - Port register skew at the top, 50.0 ps on `fetch_rsp_valid`.
 - Insertion delay (605.9 ps at the top, 600.6 ps in a partition, against 595)
   and skew over both levels (144.7 ps against 100).
