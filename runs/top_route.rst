@@ -853,5 +853,18 @@ changed net, so it could not see this. The clock edit was taken out (commit
 ``0a4b232``), and ``make views FLOW_CORES=14`` ran the ECO chain again from
 the routed database.
 
-The second ECO chain was running when this record was last written; its
-results are not yet part of it.
+Second ECO chain (``make views FLOW_CORES=14`` from commit ``0a4b232``,
+started 16:52:58):
+
+- ECO stage: the same edits and result as in the first chain (the stage's
+  inputs had not changed): 490 hold buffers, setup -2.76 ps and hold
+  +17.7 ps on the final report.
+- Slew step (28 minutes): 38 hold buffers on 38 endpoints, 2 endpoints
+  spared for their setup slack, the buffers of ``write_meshlet[1]`` and
+  ``write_meshlet[3]`` moved to their pins, 64 cells added, resized or
+  moved, 128 nets rerouted, router 709, 149, 142 ... 0. Final report: setup
+  +0.68 ps at SS (table ``raddr_in[1]``), hold +4.34 ps at FF.
+- Shift step: ``shift``'s constraints read hold -3.13 ps at FF; 14 hold
+  buffers on 12 endpoints took it to +12.0 ps, none spared.
+
+SHIFT_RESULTS
