@@ -662,16 +662,16 @@ specification must give it. The sizes at the freeze are as follows.
      - 25,034 standard cells
      - 3,973 scan flops
      - 3,610 um2 of cells, die 352.6 x 293.8 um
-   * - ``phonolite_mac``, routed (sixth try, built by ``make views`` on
-       the partition's fifth-pass views, final database after the ECO stage
-       and slew step)
-     - 32,279 standard cells besides 3,684 taps
+   * - ``phonolite_mac``, routed (seventh try, built by ``make views`` on
+       the partition's sixth-pass views, final database after the ECO stage,
+       slew step and shift step)
+     - 31,898 standard cells besides 3,684 taps
      - 3,973 scan flops
-     - 4,156 um2 of cells, die 352.5 x 293.8 um
+     - 4,125 um2 of cells, die 352.5 x 293.8 um
 
 Four partitions and the placed top come to 4 x 26,561 + 25,034 = 131,278
 placed cells against the 104,000 of the plan, because the partition's write
 buffers and the top's meshlet table came out larger than their estimates. Routed, with the tree, hold
 and slew repair buffers, four partitions and the top come to
-4 x 32,875 + 32,279 = 163,779 standard cells besides taps.
+4 x 32,872 + 31,898 = 163,386 standard cells besides taps.
 

@@ -263,3 +263,14 @@ figures before and after.
      - 0
      - 4,156 um2
      - `Top route <top_route.rst>`_
+   * - ``phonolite_mac`` seventh try, on the sixth pass's views
+     - ``92416ae``, flow ``fb84629``, ``0a4b232``
+     - GDS after the ECO stage, slew step and shift step, views, a whole
+       sign-off run
+     - met (sign-off)
+     - 0
+     - met (sign-off, every mode)
+     - 0
+     - 0
+     - 4,125 um2
+     - `Top route <top_route.rst>`_

@@ -867,4 +867,85 @@ started 16:52:58):
 - Shift step: ``shift``'s constraints read hold -3.13 ps at FF; 14 hold
   buffers on 12 endpoints took it to +12.0 ps, none spared.
 
-SHIFT_RESULTS
+The chain ended at 18:26:42 after 1 h 34 min on 14 threads (ECO stage 29
+minutes, slew step 26, setup slack session 3, shift step 28, final report,
+GDS and views the rest). The final database has 31,898 standard cells besides
+3,684 taps, 4,125 um2; the flow's final report read setup +0.46 ps at SS
+(table ``raddr_in[1]``) and hold +5.45 ps at FF.
+
+Sign-off after the shift step (``signoff run signoff/phonolite_mac.toml -j 10
+--record``, the whole run on the final database, beside flat timing, the scan
+shift simulation and the targets script)::
+
+   FAIL  slack        54 of 55 items passed, 133 s
+           fail pending/*: nothing fails under the pending row phonolite_mac:slack: remove the row
+   OPEN  clocks       15 of 21 items passed, 806 s
+           fail port_skew/func/SS/clk: 0.04859 ns (at most 0.04444), u_fetch_crossbar/fetch_rsp_valid$_SDFF_PN0_/CLK at 0.4836, mean 0.435; 1 of 1647 port registers over
+
+- slack: setup and hold met in every mode and corner, ``shift`` included;
+  only the pending row failed, and it is removed. The table's read address,
+  which the sixth try missed by 17.8 ps, met with its hold buffers spared,
+  and the ``shift`` hold miss of 58.9 ps is gone.
+- clocks (open): clock slew passes; port register skew 48.6 ps at SS, 45.7 ps
+  at TT and 44.9 ps at FF against 44.4 ps, on ``fetch_rsp_valid`` alone.
+- levels: the partition's whole run is SIGNOFF PASS.
+- goals (open): the bench's write rate, 99% against 100%.
+- Every other check passed, drc and levels among them: lock, placement, size, design,
+  structure, grid, electrical, parasitics, corners, crossings, equiv,
+  macros, power, bench, gatesim, coverage, routing, ir, lvs, rtl,
+  constrained, exceptions, sdc, mutants.
+
+The run took 26 min 46 s (DRC last, 1,606 s, 3 of 3 items passed)::
+
+   SIGNOFF FAIL phonolite_mac (not signed off): 26 passed; failed: slack; open: clocks, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the slack row removed, the top's open checks are port register skew on
+one register and the bench's write rate; DRC and levels pass as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sixth try
+     - Seventh try
+   * - Setup at SS
+     - -17.8 ps
+     - met
+   * - Hold, ``func`` at FF
+     - met
+     - met
+   * - Hold, ``shift`` at FF
+     - -58.9 ps
+     - met
+   * - Port register skew at SS
+     - 50.0 ps, 1 register
+     - 48.6 ps, 1 register
+   * - Clock slew at TT
+     - passes
+     - passes
+   * - Standard cells besides taps
+     - 32,279
+     - 31,898
+
+The targets script on this database and the partition's sixth pass (``make
+scan-sim targets``, 10 minutes): scan shift passes through all 38 top chains
+and 8 partition chains; insertion delay now passes (537.6 ps at the top and
+534.9 ps in a partition, against 595); skew over both levels is 133.7 ps
+against 100 (from 403.9 ps at a partition SRAM clock pin to 537.6 ps); the
+table SRAMs' input margin is -13.4 ps and output margin 30.3 ps against 45
+ps; the partition SRAMs' margins pass (58.2 and 216.3 ps); static drop
+1.959% against 2%; 163,386 standard cells over four partitions and the top.
+
+Flat timing on this database and the partition's sixth pass (``make
+flat-timing``, 31 minutes beside the sign-off run) failed 5 of 9 mode and
+corner runs::
+
+   FAIL func SS: negative setup slack -13.43 ps at u_primitive_table/u_table_ram_0/u_macro/raddr_in[1]
+   FAIL func FF: negative hold slack -0.20 ps at bank_1/write_data_q[112]$_DFF_P_/D
+   FAIL shift FF: negative hold slack -0.20 ps at bank_1/write_data_q[112]$_DFF_P_/D
+
+Sign-off at the top read the same table input as met (+0.46 ps on the
+flow's extraction), and flat timing reads it 13.9 ps worse; the cause of that
+difference has not been traced. Inside the partitions hold is 0.20 ps short
+flat, against +4.8 ps in the partition alone, which matches the 4 to 6 ps that
+flat timing has read worse inside a block on earlier tries.

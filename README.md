@@ -21,8 +21,9 @@ database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
 sixth try (`runs/top_route.rst`) routed clean and passed 23 checks, but
 missed setup by 17.8 ps at the table's read address, hold in `shift` by
 58.9 ps and port register skew by 5.6 ps on one register. The top's seventh
-try on the signed-off partition's views is recorded in `runs/top_route.rst`
-as far as it has run. The open items are listed in `signoff/pending` and
+try on the signed-off partition's views (`runs/top_route.rst`) meets setup
+and hold in every mode; its whole run fails only on port register skew
+(48.6 ps against 44.4 on one register) and the bench's write rate. The open items are listed in `signoff/pending` and
 below. The RTL is frozen at its content of commit 92416ae (specification,
 RTL freeze).
 
@@ -37,7 +38,7 @@ RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 163,779 routed standard cells with tree and repair buffers, counted by the targets script | `runs/targets.rst`, sixth try |
+| Placed cells | about 104,000 | 163,386 routed standard cells with tree and repair buffers, counted by the targets script | `runs/top_route.rst`, seventh try |
 | Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
 | Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
@@ -45,32 +46,29 @@ RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -17.8 ps at the table's read address (open) | `runs/top_route.rst`, sixth try (flow 01c0fa5) |
-| Top hold | 0 | met in `func` and `bist`; -58.9 ps in `shift` at FF (open) | `runs/top_route.rst`, sixth try |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, sixth try |
+| Top setup WNS at SS | 0 | met in every mode | `runs/top_route.rst`, seventh try (flow 0a4b232) |
+| Top hold | 0 | met in `func`, `bist` and `shift` | `runs/top_route.rst`, seventh try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, seventh try |
 | Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
-| Port register skew, top | 44.4 ps | 50.0 ps at SS on one register (open; was 65.9 ps on 290) | `runs/top_route.rst`, sixth try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 605.9 ps at the top and 600.6 ps in a partition (open), skew 144.7 ps over both levels (open); `reg_clk` 111.4 ps, skew 4.5 ps | `runs/targets.rst`, sixth try |
+| Port register skew, top | 44.4 ps | 48.6 ps at SS on one register (open) | `runs/top_route.rst`, seventh try |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 537.6 ps at the top and 534.9 ps in a partition; skew 133.7 ps over both levels (open); `reg_clk` 104.7 ps, skew 3.6 ps | `runs/targets.rst`, `runs/top_route.rst`, seventh try |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
-| Flat timing, both levels | no negative slack | setup -32.8 ps at SS, hold -6.4 ps at FF inside `bank_1`, -59.2 ps in `shift` (open) | `runs/top_route.rst`, sixth try |
+| Flat timing, both levels | no negative slack | setup -13.4 ps at SS at the table's read address, hold -0.20 ps at FF inside `bank_1` (open) | `runs/top_route.rst`, seventh try |
 
 ## What is open
 
-- Top setup: -17.8 ps at SS from `fetch_prim[1]` to the table's read address.
-  The ECO stage's hold target of 12 ps put hold buffers on paths whose setup
-  margin was short, and took setup there from +31.6 ps to -17.8 ps.
-- Top hold in `shift`: -58.9 ps at FF on 14 register-domain inputs. The tree
-  step bypassed every delay buffer ahead of the register domain's clock
-  multiplexer and left the domain 33 ps after the `clk` mean in `shift`. No
-  repair step reads `shift`'s constraints, and the constraints helper refuses
-  to read them after the flow's in one session.
-- Port register skew at the top, 50.0 ps on `fetch_rsp_valid`.
-- Insertion delay (605.9 ps at the top, 600.6 ps in a partition, against 595)
-  and skew over both levels (144.7 ps against 100).
-- SRAM setup margin against 45 ps at the table: inputs -32.8 ps, outputs 39.3 ps.
-- Flat timing: the top's misses above, and hold -6.4 ps at FF inside a partition.
+- Port register skew at the top: 48.6 ps at SS against 44.4 on one register,
+  `u_fetch_crossbar/fetch_rsp_valid`, on a south-edge leaf that the tree
+  reaches through about 150 ps of wire. A slew step edit that fed late port
+  registers from above their leaf was tried and taken out (it loaded the
+  upper clock net to 184 ps of slew). The fix belongs to the tree step.
+- Skew over both levels, 133.7 ps against 100 (own target).
+- Flat timing: setup -13.4 ps at the table's read address, where the top's
+  sign-off reads it met, and hold -0.20 ps inside a partition.
+- SRAM setup margin against 45 ps at the table: inputs -13.4 ps, outputs
+  30.3 ps (own target).
 - The bench's write rate, 99% against 100%.
-- Placed cells, 163,779 routed standard cells against the plan's 104,000.
+- Placed cells, 163,386 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout.
 
@@ -102,16 +100,17 @@ Debian package `rumur`.
 | `make targets` | SLVT share, insertion and skew, SRAM path slack, utilization, aspect, channels, chains, placed cells, static drop |
 
 Each project check has a `-demo` target that passes only when the check fails
-on a broken input. Measured on 14 threads, with at most a four-thread sign-off run beside each
-stage: the partition's tree, routing and first ECO pass took 1 h 12 min
-from placement (detailed routing 34.5 min), and its two ECO passes and views
-41 min 46 s. `make views` then built the top in 2 h 15 min: 1 h 12 min to its
-routed GDS (placement 9 min, tree 12 min, global routing 4 min, detailed
-routing 45 min), and 1 h 3 min for two runs of the ECO stage (one stopped by
-DRT-1231), the slew step, the final report, GDS and views. The partition's
-whole `signoff` run took 20 minutes on 4 threads, the top's 24 minutes on 8,
-and flat timing 22 minutes. From these stages `make signoff` should take about
-5 to 5.5 hours on 14 threads; that is an estimate, not a measurement.
+on a broken input. Measured on the last builds: the partition's two ECO
+passes, final report and views took 50 min from its routed database on 10
+threads (its tree, routing and first ECO pass took 1 h 12 min from placement
+on 14 threads in an earlier build). The top took 1 h 8 min from synthesis to
+its routed GDS on 10 threads (placement 5 min, tree 8 min, global routing
+5 min, detailed routing 47 min), and 1 h 34 min on 14 threads for the ECO
+stage, slew step, shift step, final report, GDS and views. The partition's
+whole `signoff` run took 18 minutes on 4 threads, the top's 27 minutes on 10,
+flat timing 31 minutes and the scan simulation and targets 10 minutes. From
+these stages `make signoff` should take about 5.5 to 6 hours; that is an
+estimate, not a measurement.
 Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
 only at a fixed count.
 
