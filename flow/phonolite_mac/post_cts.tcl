@@ -63,7 +63,8 @@ puts [format "shift clock: clk registers %.1f ps, %d register-domain registers i
 # the delay buffer nearest the multiplexer's shift input on the chain that feeds that input alone,
 # looking past other buffers: the seventh try's placement repair put a wire buffer
 # (u_reg_clock_mux/wire6816, BUFx10) between the chain and the pin, where this step stopped without
-# bypassing any of the 32 delay buffers that feed that input alone, and left the domain 472 ps after clk's mean in shift
+# bypassing any of the 25 delay buffers that feed that input alone, and left the domain 472 ps
+# after clk's mean in shift
 proc shift_delay_buffer { mux shift_pin } {
   set feed [[$mux findITerm $shift_pin] getNet]
   while { $feed != "NULL" } {
