@@ -96,6 +96,175 @@ while { $shift_mean - $clk_mean >= $::env(UNGATED_TRUNK_TOLERANCE) } {
 puts [format "shift clock: %d buffers bypassed, register domain in shift %.1f ps, clk registers %.1f ps" \
   $bypassed $shift_mean $clk_mean]
 
+# port registers moved to a nearer leaf
+# sign-off holds the clk registers on port paths within 5% of the period (44.4 ps) of their mean at
+# every corner; on the seventh try one of 1,647, u_fetch_crossbar/fetch_rsp_valid, sat 48.6 ps after
+# that mean at SS on a south-edge leaf that the tree reached through about 150 ps of wire, so each
+# such register more than the port tolerance from the mean is reconnected to the leaf within reach
+# whose registers sit nearest the mean, inside the tolerance; an own buffer for each late register,
+# fed from above its leaf, was tried on the routed seventh try and loaded that upper net to 184 ps
+# of slew
+# the port registers are those that the functional inputs reach and those that reach the functional
+# outputs; scan and test controls, resets and the register port (timed to reg_clk) are left out
+proc port_register_pins { } {
+  set other_ports {clk reg_clk scan_in* scan_out* scan_en scan_mode bist_mode rst_n reg_rst_n reg_req reg_write
+    reg_addr* reg_wdata* bist_start reg_ack reg_rdata* bist_done bist_fail}
+  set port_inputs {}
+  set port_outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set other 0
+    foreach pattern $other_ports {
+      if { [string match $pattern $name] } {
+        set other 1
+      }
+    }
+    if { $other } {
+      continue
+    }
+    if { [get_property $port direction] == "input" } {
+      lappend port_inputs $port
+    } else {
+      lappend port_outputs $port
+    }
+  }
+  set clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    dict set clock_pins [[$iterm getInst] getName] $pin
+  }
+  set port_pins {}
+  foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
+                 [get_fanin -to $port_outputs -flat -startpoints_only]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm == "NULL" || [[$iterm getMTerm] getName] in {SI SE} } {
+      continue
+    }
+    set name [[$iterm getInst] getName]
+    if { [dict exists $clock_pins $name] } {
+      dict set port_pins $name [dict get $clock_pins $name]
+    }
+  }
+  return $port_pins
+}
+proc port_register_mean { port_pins } {
+  set total 0.0
+  dict for {name pin} $port_pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [dict size $port_pins] }]
+}
+
+set port_pins [port_register_pins]
+if { [dict size $port_pins] == 0 } {
+  error "port registers: none found"
+}
+set port_mean [port_register_mean $port_pins]
+set port_tolerance [expr { 0.05 * [get_property [get_clocks clk] period] - $::env(PORT_SKEW_MARGIN) }]
+puts [format "port registers: %d, mean %.1f ps, tolerance %.1f ps" [dict size $port_pins] $port_mean $port_tolerance]
+
+# ungated clk leaves that drive registers alone, with their sinks' mean arrival
+set register_clock_ids {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && ![[[$iterm getInst] getMaster] isBlock] } {
+    dict set register_clock_ids [$iterm getId] 1
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [driver_inst $net]
+  if { $driver == "NULL" || [lsearch -exact $::env(CTS_BUF_LIST) [[$driver getMaster] getName]] < 0 } {
+    continue
+  }
+  if { [ungated_clock_port $net] != "clk" } {
+    continue
+  }
+  set total 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { $inst == $driver } {
+      continue
+    }
+    if { ![dict exists $register_clock_ids [$iterm getId]] } {
+      set leaf 0
+      break
+    }
+    set total [expr { $total + [late_arrival [$inst getName]/CLK] }]
+    incr count
+  }
+  if { $leaf && $count > 0 } {
+    lassign [$driver getLocation] x y
+    dict set leaves [$net getName] [list $x $y [expr { $total / $count }]]
+  }
+}
+
+# furthest from the mean first, and a few added sinks a leaf, since on the partition's tree the
+# placement parasitics put 39 registers of three leaves beyond the tolerance and all would have
+# gone to three leaves
+set port_outliers {}
+dict for {name pin} $port_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if { abs($arrival - $port_mean) > $port_tolerance } {
+    lappend port_outliers [list $name $pin $arrival [expr { abs($arrival - $port_mean) }]]
+  }
+}
+set port_moved 0
+set leaf_added {}
+foreach outlier [lsort -real -decreasing -index 3 $port_outliers] {
+  lassign $outlier name pin arrival
+  set iterm [sta::sta_to_db_pin $pin]
+  set own_net [$iterm getNet]
+  if { $own_net == "NULL" || [ungated_clock_port $own_net] != "clk" } {
+    puts [format "port registers: %s at %.1f ps left, its clock is gated or comes from elsewhere" $name $arrival]
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_error $port_tolerance
+  dict for {leaf_name entry} $leaves {
+    lassign $entry leaf_x leaf_y leaf_arrival
+    if { abs($leaf_x - $x) + abs($leaf_y - $y) > $::env(PORT_LEAF_REACH) * $dbu
+         || ([dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= $::env(PORT_LEAF_ADDED)) } {
+      continue
+    }
+    set error [expr { abs($leaf_arrival - $port_mean) }]
+    if { $error < $best_error } {
+      set best $leaf_name
+      set best_error $error
+    }
+  }
+  if { $best == "" } {
+    puts [format "port registers: %s at %.1f ps left, no leaf within reach is inside the tolerance" $name $arrival]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet $best]
+  dict incr leaf_added $best
+  incr port_moved
+  puts [format "port registers: %s at %.1f ps moved from %s to %s (registers at %.1f ps)" $name $arrival \
+    [$own_net getName] $best [lindex [dict get $leaves $best] 2]]
+}
+estimate_parasitics -placement
+set port_over 0
+set port_mean [port_register_mean $port_pins]
+dict for {name pin} $port_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if { abs($arrival - $port_mean) > $port_tolerance } {
+    incr port_over
+    puts [format "port registers: %s at %.1f ps after the move, mean %.1f ps" $name $arrival $port_mean]
+  }
+}
+puts "port registers: $port_moved moved, $port_over still beyond the tolerance"
+
 # repair once more with the register domain's chain timed at its shift clock
 set ::shift_clock_pending 0
 source $::env(FLOW_SDC_FILE)
