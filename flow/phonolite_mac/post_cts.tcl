@@ -100,8 +100,9 @@ puts [format "shift clock: %d buffers bypassed, register domain in shift %.1f ps
 # sign-off holds the clk registers on port paths within 5% of the period (44.4 ps) of their mean at
 # every corner; on the seventh try one of 1,647, u_fetch_crossbar/fetch_rsp_valid, sat 48.6 ps after
 # that mean at SS on a south-edge leaf that the tree reached through about 150 ps of wire, so each
-# such register more than the port tolerance from the mean is reconnected to the leaf within reach
-# whose registers sit nearest the mean, inside the tolerance; an own buffer for each late register,
+# such register more than the port tolerance from the mean is tried on the nearest leaves within
+# reach whose registers sit inside the tolerance, and kept on the one that brings it nearest the
+# mean; an own buffer for each late register,
 # fed from above its leaf, was tried on the routed seventh try and loaded that upper net to 184 ps
 # of slew
 # the port registers are those that the functional inputs reach and those that reach the functional
@@ -228,30 +229,70 @@ foreach outlier [lsort -real -decreasing -index 3 $port_outliers] {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_error $port_tolerance
+  set candidates {}
   dict for {leaf_name entry} $leaves {
     lassign $entry leaf_x leaf_y leaf_arrival
-    if { abs($leaf_x - $x) + abs($leaf_y - $y) > $::env(PORT_LEAF_REACH) * $dbu
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $distance > $::env(PORT_LEAF_REACH) * $dbu || $leaf_name == [$own_net getName]
+         || $leaf_arrival < $port_mean - $port_tolerance
+         || $leaf_arrival > $port_mean + $port_tolerance - $::env(PORT_LEAF_MARGIN)
          || ([dict exists $leaf_added $leaf_name] && [dict get $leaf_added $leaf_name] >= $::env(PORT_LEAF_ADDED)) } {
       continue
     }
-    set error [expr { abs($leaf_arrival - $port_mean) }]
+    lappend candidates [list $leaf_name $distance]
+  }
+
+  # the nearest few tried in turn, since the wire to a far leaf adds its own delay
+  set best ""
+  set best_error [expr { abs($arrival - $port_mean) }]
+  foreach candidate [lrange [lsort -integer -index 1 $candidates] 0 [expr { $::env(PORT_LEAF_TRIALS) - 1 }]] {
+    set leaf_name [lindex $candidate 0]
+    $iterm disconnect
+    $iterm connect [$block findNet $leaf_name]
+    estimate_parasitics -placement
+    set error [expr { abs([get_property $pin arrival_max_rise] - $port_mean) }]
     if { $error < $best_error } {
       set best $leaf_name
       set best_error $error
     }
   }
+  $iterm disconnect
+  $iterm connect $own_net
+
+  # a register still near the tolerance goes beside the nearest such leaf's driver, since the wire
+  # from a far leaf costs as much as it gains; detailed placement legalizes it there
+  set register [$iterm getInst]
+  if { $best_error > $port_tolerance - $::env(PORT_LEAF_MARGIN) && [llength $candidates] > 0 } {
+    set leaf_name [lindex [lsort -integer -index 1 $candidates] 0 0]
+    lassign [dict get $leaves $leaf_name] leaf_x leaf_y
+    $register setLocation $leaf_x $leaf_y
+    $iterm disconnect
+    $iterm connect [$block findNet $leaf_name]
+    estimate_parasitics -placement
+    set error [expr { abs([get_property $pin arrival_max_rise] - $port_mean) }]
+    if { $error < $best_error } {
+      set best $leaf_name
+      set best_error $error
+      puts [format "port registers: %s placed beside the driver of %s, %.1f um away" $name $leaf_name \
+        [expr { (abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu) }]]
+    } else {
+      $register setLocation $x $y
+      $iterm disconnect
+      $iterm connect $own_net
+    }
+  }
   if { $best == "" } {
-    puts [format "port registers: %s at %.1f ps left, no leaf within reach is inside the tolerance" $name $arrival]
+    puts [format "port registers: %s at %.1f ps left, no leaf within reach brings it nearer the mean" $name $arrival]
     continue
   }
-  $iterm disconnect
-  $iterm connect [$block findNet $best]
+  if { [$iterm getNet] != [$block findNet $best] } {
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+  }
   dict incr leaf_added $best
   incr port_moved
-  puts [format "port registers: %s at %.1f ps moved from %s to %s (registers at %.1f ps)" $name $arrival \
-    [$own_net getName] $best [lindex [dict get $leaves $best] 2]]
+  puts [format "port registers: %s at %.1f ps moved from %s to %s (registers at %.1f ps, the register %.1f ps from the mean)" \
+    $name $arrival [$own_net getName] $best [lindex [dict get $leaves $best] 2] $best_error]
 }
 estimate_parasitics -placement
 set port_over 0

@@ -13,9 +13,14 @@ export SHIFT_CLOCK_MUX = u_reg_clock_mux/u_mux B1 A1
 # the shared clock tree steps, then the register domain's shift clock balanced and its chain repaired
 export POST_CTS_TCL = $(FLOW_DIR)/phonolite_mac/post_cts.tcl
 
-# port registers further from their mean than 5% of the period less this margin (ps) are moved to a
-# leaf within reach (um) whose registers sit nearer the mean, with at most a few added sinks a leaf;
-# the margin covers the change from placement parasitics to sign-off's extraction
+# port registers further from their mean than 5% of the period less this margin (ps) are tried on the
+# nearest few leaves within reach (um) whose registers sit inside that tolerance, less the leaf margin
+# (ps) on the late side, with at most a few added sinks a leaf; the margin covers the change from
+# placement parasitics to sign-off's extraction; the eighth try's first start showed the seventh try's
+# one failing register, u_fetch_crossbar/fetch_rsp_valid, at the south edge 80 um from any other
+# leaf, with the leaves within 100 um from 497 to 515 ps against a mean of 488 ps
 export PORT_SKEW_MARGIN = 20
-export PORT_LEAF_REACH = 40
+export PORT_LEAF_MARGIN = 10
+export PORT_LEAF_REACH = 130
 export PORT_LEAF_ADDED = 3
+export PORT_LEAF_TRIALS = 4
