@@ -103,3 +103,57 @@ The picture is the final database, drawn by ``flow/save_image.tcl``:
 
 .. image:: attribute_bank_route_sixth.png
    :width: 400
+
+Rebuild from an empty build folder
+----------------------------------
+
+The build folder was empty at the start of the next session, so ``make
+abstract-bank FLOW_CORES=14`` rebuilt the partition from the files of
+commit ``1048342``, whose partition inputs are those of ``a14c773``. It took
+1 h 42 min on 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Time
+   * - synthesis
+     - 20:06:50
+     - 1 min
+   * - floorplan, placement, reports, picture
+     - 20:11:48
+     - 5 min
+   * - clock tree and repair
+     - 20:14:46
+     - 3 min
+   * - global route and repair
+     - 20:21:22
+     - 6.6 min
+   * - detailed route
+     - 20:56:39
+     - 35 min (19.6 GB peak)
+   * - fill, final report, GDS, picture
+     - 20:59:21
+     - 3 min
+   * - ECO stage, two passes, final reports, GDS
+     - 21:47:33
+     - 48 min (21.0 GB peak in the first pass's detailed route)
+   * - views, one session a corner
+     - 21:48
+     - 1 min
+
+The base database read setup -38.5 ps at ``write_data_q[201]`` on the
+flow's final report. The ECO passes made the same edits as above (first
+pass: 9 hold buffers removed, 113 added on 111 endpoints, 26 cells to LVT;
+second pass: 2 removed, 366 added on 360 endpoints, 75 cells to LVT, 726
+nets rerouted) and the same readings (-2.86 and -9.34 ps after the first,
++5.01 and +4.84 ps after the second).
+
+A whole sign-off run on the rebuilt database (``signoff run
+signoff/attribute_bank.toml -j 4 --record``, 21 minutes beside the top's
+placement) passed with the same figures, so ``runs/signoff.csv`` did not
+change::
+
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.005502 hold_slack_ns=0.004837 cell_area_um2=5138.5 power_mw=37.117
