@@ -561,6 +561,18 @@ The flow builds each tree with the stock tree builder and then adjusts it.
        port skew in ``shift`` was 389 ps; on the seventh try a wire buffer
        from the placement repair stood between the chain and the pin, and
        a step that stopped there left the domain 472 ps late
+   * - At the top, after that, each ``clk`` port register more than 24.4 ps
+       from the port registers' mean is tried on the four nearest ungated
+       leaves within 130 um whose registers sit inside that tolerance (less
+       10 ps on the late side), at most three added sinks a leaf, and kept
+       on the one that brings it nearest the mean; where the wire alone
+       would leave it within 10 ps of the tolerance, it is placed beside
+       the nearest such leaf's driver
+     - sign-off holds the port registers within 44.4 ps of their mean, and
+       ``u_fetch_crossbar/fetch_rsp_valid`` sat by its port at the south
+       edge, 80 um from any other leaf, 48.6 ps over at sign-off on the
+       seventh try; the 20 ps margin covers the change from placement
+       parasitics to sign-off's extraction
 
 Hold repair adds buffers on the partition's scan inputs and chains and on
 the macro inputs, whose hold requirement is 50 ps.

@@ -100,17 +100,18 @@ Debian package `rumur`.
 | `make targets` | SLVT share, insertion and skew, SRAM path slack, utilization, aspect, channels, chains, placed cells, static drop |
 
 Each project check has a `-demo` target that passes only when the check fails
-on a broken input. Measured on the last builds: the partition's two ECO
-passes, final report and views took 50 min from its routed database on 10
-threads (its tree, routing and first ECO pass took 1 h 12 min from placement
-on 14 threads in an earlier build). The top took 1 h 8 min from synthesis to
-its routed GDS on 10 threads (placement 5 min, tree 8 min, global routing
-5 min, detailed routing 47 min), and 1 h 34 min on 14 threads for the ECO
-stage, slew step, shift step, final report, GDS and views. The partition's
-whole `signoff` run took 18 minutes on 4 threads, the top's 27 minutes on 10,
-flat timing 31 minutes and the scan simulation and targets 10 minutes. From
-these stages `make signoff` should take about 5.5 to 6 hours; that is an
-estimate, not a measurement.
+on a broken input. Measured from an empty build folder on 14 threads: `make
+abstract-bank` took 1 h 42 min (synthesis and placement 6 min, tree 3 min,
+global routing 7 min, detailed routing 35 min, two ECO passes 48 min, views
+1 min), and the partition's whole `signoff` run 21 minutes on 4 threads. The
+top then took 1 h 41 min from its placement to its routed GDS (tree step
+23 min, of which the port register step's trials take most, detailed routing
+61 min). Its ECO stage, slew step, shift step, final report, GDS and views
+took 1 h 34 min on 14 threads in the previous build; the top's whole
+`signoff` run took 27 minutes on 10 threads, flat timing 31 minutes and the
+scan simulation and targets 10 minutes. From these stages `make signoff`
+should take about 6 hours; these were separate `make` invocations, so that
+is an estimate, not a measurement of one.
 Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
 only at a fixed count.
 
