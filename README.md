@@ -12,7 +12,7 @@ levels.
 
 ![Routed partition attribute_bank, sixth pass, signed off](runs/attribute_bank_route_sixth.png)
 
-![Routed top phonolite_mac, sixth try, before its ECO stage](runs/phonolite_mac_route_sixth.png)
+![Routed top phonolite_mac, eighth try, before its ECO stage](runs/phonolite_mac_route_eighth.png)
 
 The design is **not signed off** as a whole. The partition `attribute_bank`
 is: its sixth pass (`make abstract-bank FLOW_CORES=10`, 50 min from its routed
@@ -21,9 +21,12 @@ database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
 sixth try (`runs/top_route.rst`) routed clean and passed 23 checks, but
 missed setup by 17.8 ps at the table's read address, hold in `shift` by
 58.9 ps and port register skew by 5.6 ps on one register. The top's seventh
-try on the signed-off partition's views (`runs/top_route.rst`) meets setup
-and hold in every mode; its whole run fails only on port register skew
-(48.6 ps against 44.4 on one register) and the bench's write rate. The open items are listed in `signoff/pending` and
+try on the signed-off partition's views (`runs/top_route.rst`) met setup
+and hold in every mode and failed on port register skew (48.6 ps against
+44.4 on one register). The eighth try, whose tree step moves late port
+registers, passes port register skew and clock slew at every corner; its
+whole run fails on setup by 5.8 ps at SS on one endpoint (the table's read
+address) and on the bench's write rate. The open items are listed in `signoff/pending` and
 below. The RTL is frozen at its content of commit 92416ae (specification,
 RTL freeze).
 
@@ -38,7 +41,7 @@ RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 163,386 routed standard cells with tree and repair buffers, counted by the targets script | `runs/top_route.rst`, seventh try |
+| Placed cells | about 104,000 | 163,545 routed standard cells with tree and repair buffers, counted by the targets script | `runs/top_route.rst`, eighth try |
 | Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
 | Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
@@ -46,29 +49,26 @@ RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | met in every mode | `runs/top_route.rst`, seventh try (flow 0a4b232) |
-| Top hold | 0 | met in `func`, `bist` and `shift` | `runs/top_route.rst`, seventh try |
+| Top setup WNS at SS | 0 | -5.8 ps on one endpoint, `fetch_prim[1]` to the table's `raddr_in[1]` (open) | `runs/top_route.rst`, eighth try (flow d4917da) |
+| Top hold | 0 | met in `func`, `bist` and `shift` | `runs/top_route.rst`, eighth try |
 | Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, seventh try |
 | Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
-| Port register skew, top | 44.4 ps | 48.6 ps at SS on one register (open) | `runs/top_route.rst`, seventh try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 537.6 ps at the top and 534.9 ps in a partition; skew 133.7 ps over both levels (open); `reg_clk` 104.7 ps, skew 3.6 ps | `runs/targets.rst`, `runs/top_route.rst`, seventh try |
+| Port register skew, top | 44.4 ps | passes at every corner | `runs/top_route.rst`, eighth try |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 527.5 ps at the top and 530.9 ps in a partition; skew 126.2 ps over both levels (open); `reg_clk` 102.5 ps, skew 3.2 ps | `runs/top_route.rst`, eighth try |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
 | Flat timing, both levels | no negative slack | setup -13.4 ps at SS at the table's read address, hold -0.20 ps at FF inside `bank_1` (open) | `runs/top_route.rst`, seventh try |
 
 ## What is open
 
-- Port register skew at the top: 48.6 ps at SS against 44.4 on one register,
-  `u_fetch_crossbar/fetch_rsp_valid`, on a south-edge leaf that the tree
-  reaches through about 150 ps of wire. A slew step edit that fed late port
-  registers from above their leaf was tried and taken out (it loaded the
-  upper clock net to 184 ps of slew). The fix belongs to the tree step.
-- Skew over both levels, 133.7 ps against 100 (own target).
+- Top setup at SS: -5.8 ps on one endpoint, `fetch_prim[1]` to the table's
+  `raddr_in[1]`, where the flow's extraction read -3.01 ps (eighth try).
+- Skew over both levels, 126.2 ps against 100 (own target, eighth try).
 - Flat timing: setup -13.4 ps at the table's read address, where the top's
   sign-off reads it met, and hold -0.20 ps inside a partition.
-- SRAM setup margin against 45 ps at the table: inputs -13.4 ps, outputs
-  30.3 ps (own target).
+- SRAM setup margin against 45 ps at the table: inputs -19.0 ps, outputs
+  37.3 ps (own target, eighth try).
 - The bench's write rate, 99% against 100%.
-- Placed cells, 163,386 routed standard cells against the plan's 104,000.
+- Placed cells, 163,545 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout.
 
