@@ -56,15 +56,17 @@ RTL freeze).
 | Port register skew, top | 44.4 ps | passes at every corner | `runs/top_route.rst`, eighth try |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 527.5 ps at the top and 530.9 ps in a partition; skew 126.2 ps over both levels (open); `reg_clk` 102.5 ps, skew 3.2 ps | `runs/top_route.rst`, eighth try |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
-| Flat timing, both levels | no negative slack | setup -13.4 ps at SS at the table's read address, hold -0.20 ps at FF inside `bank_1` (open) | `runs/top_route.rst`, seventh try |
+| Flat timing, both levels | no negative slack | setup -22.1 ps at SS at `bank_1`'s read-row inputs, hold -0.82 ps at FF inside `bank_1` (open) | `runs/top_route.rst`, eighth try |
 
 ## What is open
 
 - Top setup at SS: -5.8 ps on one endpoint, `fetch_prim[1]` to the table's
   `raddr_in[1]`, where the flow's extraction read -3.01 ps (eighth try).
 - Skew over both levels, 126.2 ps against 100 (own target, eighth try).
-- Flat timing: setup -13.4 ps at the table's read address, where the top's
-  sign-off reads it met, and hold -0.20 ps inside a partition.
+- Flat timing: setup -22.1 ps at `bank_1`'s read-row inputs, behind a top
+  driver at 257 ps of slew, where the top's sign-off reads the path met
+  through the partition's timing view; hold -0.82 ps inside a partition
+  (eighth try).
 - SRAM setup margin against 45 ps at the table: inputs -19.0 ps, outputs
   37.3 ps (own target, eighth try).
 - The bench's write rate, 99% against 100%.
