@@ -618,8 +618,10 @@ south-edge leaf that the tree reached through about 150 ps of wire. A slew
 step edit that gave each late port register a clock buffer of its own, fed
 from the net above its leaf, was tried on the seventh try and taken out: 36
 such buffers loaded that net to 155 fF and 184 ps of slew at SS, and the
-leaves below it came out up to 189 ps slower. The fix belongs to the tree
-step, where that leaf's feed can be placed nearer its sinks; it is open.
+leaves below it came out up to 189 ps slower. The tree step's port register
+step (table above) took that register beside a leaf 96 um away, 5.9 ps from
+the mean on placement parasitics, and port register skew passed at every
+corner in the eighth try's whole sign-off run.
 
 Power grid
 ----------

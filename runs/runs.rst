@@ -274,3 +274,25 @@ figures before and after.
      - 0
      - 4,125 um2
      - `Top route <top_route.rst>`_
+   * - ``attribute_bank`` sixth pass, rebuilt from an empty build folder
+     - ``92416ae``, flow ``1048342``
+     - GDS after two ECO passes, views and a whole sign-off run, SIGNOFF
+       PASS with the same figures
+     - +5.5 ps (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - 0
+     - 5,138.5 um2
+     - `Partition route, sixth pass <bank_route_sixth.rst>`_
+   * - ``phonolite_mac`` eighth try, on the rebuilt partition's views
+     - ``92416ae``, flow ``d4917da``
+     - GDS after the ECO stage, slew step and shift step, views, a whole
+       sign-off run; port register skew passes
+     - -5.8 ps (sign-off)
+     - -5.8 ps (sign-off)
+     - met (sign-off, every mode)
+     - 0
+     - 0
+     - not read
+     - `Top route <top_route.rst>`_
