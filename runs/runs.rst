@@ -294,5 +294,5 @@ figures before and after.
      - met (sign-off, every mode)
      - 0
      - 0
-     - not read
+     - 4,138 um2
      - `Top route <top_route.rst>`_

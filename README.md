@@ -50,7 +50,7 @@ RTL freeze).
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
 | Top setup WNS at SS | 0 | -5.8 ps on one endpoint, `fetch_prim[1]` to the table's `raddr_in[1]` (open) | `runs/top_route.rst`, eighth try (flow d4917da) |
-| Top hold | 0 | met in `func`, `bist` and `shift` | `runs/top_route.rst`, eighth try |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+3.1 ps) | `runs/top_route.rst`, eighth try |
 | Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, seventh try |
 | Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
 | Port register skew, top | 44.4 ps | passes at every corner | `runs/top_route.rst`, eighth try |
