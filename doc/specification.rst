@@ -604,11 +604,22 @@ The flow's constraints time the register domain from ``reg_clk``, and its
 crossings into the ``clk`` domain have no hold check there. In ``shift`` the
 domain runs on ``clk`` behind its clock multiplexer, and on the sixth try it
 was clocked up to 112 ps ahead of the ``clk`` registers that read it (hold
--58.9 ps at FF on 14 endpoints at sign-off). The top's last ECO step therefore
+-58.9 ps at FF on 14 endpoints at sign-off). The top's shift step therefore
 reads ``shift``'s constraints alone and repairs hold to 12 ps. It keeps the
 setup slack of each endpoint under the flow's constraints, which a session of
 its own reads first, because the constraints helper refuses to read one
 mode's port budgets after another's.
+
+The top's last ECO step reads the flow's constraints on the shift step's
+result. On each path within 5 ps of setup it takes off the ECO stage's or slew
+step's hold buffer that leaves the most hold slack, as long as at least 6 ps
+remain after the buffer's own delay at FF. On the eighth try the ECO stage had
+put two buffers (85 ps at SS) ahead of the table's read address
+``u_table_ram_0/raddr_in[1]``, and sign-off read setup -5.8 ps there at SS
+with hold at +26.9 ps at FF. The shift step's buffers are left alone, because
+this session does not read ``shift``'s constraints. The result of the steps
+before it is kept in a folder of its own, so a change to this step alone
+starts it again from the same input.
 
 Sign-off holds the registers on port paths within 44.4 ps of their mean
 clock arrival. One register, ``u_fetch_crossbar/fetch_rsp_valid``, stood

@@ -46,8 +46,9 @@ digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phono
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
 digest_top_route = $(ROUTE_INPUTS) flow/phonolite_mac/route.mk constraints/phonolite_mac/flow.sdc
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
-digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_slew.tcl flow/eco_setup_slack.tcl \
-  flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
+digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_common.tcl flow/eco_slew.tcl \
+  flow/eco_setup_slack.tcl flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
+digest_top_eco_final = flow/eco_final.tcl flow/eco_common.tcl flow/route_retry.tcl
 
 $(DIGESTS)/%: FORCE
 	@mkdir -p $(@D)
@@ -164,6 +165,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_TOP) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
+TOP_CHAIN = $(TOP_FINAL)/chain
+
 eco-top: $(TOP_FINAL)/6_final.gds
 
 # the shared ECO stage, then input port buffers and a slew repair on the ECO stage's extracted
@@ -179,8 +182,11 @@ eco_run_listing = rm -f $(TOP_FINAL)/$(2) $(TOP_FINAL)/$(2).drc; \
 	  if [ $$attempt -eq 5 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
 	done
 
-$(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
+# the chain's result is kept in a folder of its own, from which the last step starts, so that a
+# change to that step alone redoes only it, from the same input
+$(TOP_CHAIN)/6_final.odb: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
 	mkdir -p $(TOP_FINAL)
+	rm -rf $(TOP_CHAIN)
 	$(call eco_run_listing,eco_top.tcl,6_eco_reroute_nets.txt,6_eco,$(TOP_RESULTS))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
 	$(call eco_run_listing,eco_slew.tcl,6_eco_slew_reroute_nets.txt,6_eco_slew,$(TOP_FINAL))
@@ -188,6 +194,15 @@ $(TOP_FINAL)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
 	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_setup_slack.tcl RUN_LOG_NAME_STEM=6_eco_setup_slack \
 	  ECO_SOURCE_DIR=$(TOP_FINAL)
 	$(call eco_run_listing,eco_shift.tcl,6_eco_shift_reroute_nets.txt,6_eco_shift,$(TOP_FINAL),SHIFT_SDC_FILE=$(CURDIR)/constraints/phonolite_mac/shift.sdc)
+	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
+	mkdir -p $(TOP_CHAIN).new
+	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.odb $(TOP_CHAIN).new/
+	mv $(TOP_CHAIN).new $(TOP_CHAIN)
+
+# hold buffer removal on paths short of setup, on the chain's result (flow/eco_final.tcl), then
+# the final report and GDS
+$(TOP_FINAL)/6_final.gds: $(TOP_CHAIN)/6_final.odb $(DIGESTS)/top_eco_final
+	$(call eco_run_listing,eco_final.tcl,6_eco_final_reroute_nets.txt,6_eco_final,$(TOP_CHAIN))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
 
 abstract-top: $(TOP_VIEWS)/phonolite_mac.lef

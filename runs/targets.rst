@@ -51,12 +51,18 @@ top from its netlist and ``attribute_bank`` from the partition's netlist, reads
 the top's SPEF and the partition's SPEF once for each copy with ``read_spef
 -path bank_N``, and then the top's SDC of the mode with ``::clock_tree_built``
 set. A session took 2 to 5 minutes at about 152,000 standard cells. The
-summary fails on negative setup or hold slack, on a session that stopped or
+summary fails on negative setup or hold slack, on a pin whose slew exceeds its
+library limit, on a session that stopped or
 ran past ``CHECKS_TIMEOUT`` (3,600 s), on an error or a
 warning outside a short list in its log (missing files and a SPEF that does
 not match its netlist show up there), on a net with loads but without
 parasitics, on a register whose active clock edge never arrives, and on any
-line of its own reports that it cannot parse.
+line of its own reports that it cannot parse. The slew check was added after
+the eighth top try. The partition's timing views carry no slew limit on their
+inputs, so neither the top's repair nor its sign-off bounds the slew there,
+and the first flat session with the check (``func`` at SS, eighth try's top
+before its ECO stage) found 88 pins over 320 ps, the worst at 599.1 ps on the
+partition's scan input buffer ``bank_1/hold12596/A``.
 
 Two settings are added to the top's constraints in these sessions:
 

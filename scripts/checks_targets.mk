@@ -50,6 +50,10 @@ flat-timing-demo:
 	mkdir -p $(CHECKS_DEMO)/flat_timing/slack/func_SS
 	$(call flat_session,func,SS,$(CHECKS_DEMO)/flat_timing/slack/func_SS,,$(CHECKS_DEMO)/flat_timing/sdc)
 	$(call flat_demo_expect,$(CHECKS_DEMO)/flat_timing/slack,func SS: negative setup slack,negative slack)
+	mkdir -p $(CHECKS_DEMO)/flat_timing/slew_sdc $(CHECKS_DEMO)/flat_timing/slew/func_SS
+	{ cat $(FLAT_SDC_DIR)/func.sdc; echo 'set_max_transition 20 [current_design]'; } > $(CHECKS_DEMO)/flat_timing/slew_sdc/func.sdc
+	$(call flat_session,func,SS,$(CHECKS_DEMO)/flat_timing/slew/func_SS,,$(CHECKS_DEMO)/flat_timing/slew_sdc)
+	$(call flat_demo_expect,$(CHECKS_DEMO)/flat_timing/slew,func SS: [0-9]* pins over the slew limit,slew limit)
 	ln -s $(abspath $(CHECK_TOP_RESULTS))/6_final.v $(CHECKS_DEMO)/flat_timing/top_without_spef/6_final.v
 	mkdir -p $(CHECKS_DEMO)/flat_timing/spef/func_SS
 	$(call flat_session,func,SS,$(CHECKS_DEMO)/flat_timing/spef/func_SS,$(CHECKS_DEMO)/flat_timing/top_without_spef)

@@ -17,7 +17,13 @@ foreach side {max min} {
   set violators [sta::endpoint_violation_count $side]
   puts $stream [format "%s worst %.2f tns %.2f violators %d endpoint %s" $side $worst $total $violators $endpoint]
 }
+
+# slew against the libraries' limits, which the partition's views do not carry at its inputs
+set slew_slack [sta::max_slew_check_slack]
+puts $stream [format "slew worst %.2f violators %d" $slew_slack [sta::max_slew_violation_count]]
 close $stream
+report_check_types -max_slew > $out/slew.rpt
+report_check_types -max_slew -violators > $out/slew_violators.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} > $out/hold_paths.rpt
 report_checks -path_delay max -group_path_count 100 -sort_by_slack -format end > $out/setup_endpoints.rpt

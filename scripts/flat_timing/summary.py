@@ -19,6 +19,8 @@ KNOWN_WARNINGS = {
 
 SLACK_LINE = re.compile(
     r"^(max|min) worst (-?\d+\.\d+) tns (-?\d+\.\d+) violators (\d+) endpoint (\S+)$")
+SLEW_LINE = re.compile(r"^slew worst (-?\d+\.\d+) violators (\d+)$")
+SLEW_ROW = re.compile(r"^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
 COVERAGE_LINE = re.compile(
     r"^(unannotated_nets|open_outputs|unclocked_registers|registers) (\d+)(?: (\S+))?$")
 
@@ -50,6 +52,11 @@ def read_session(folder):
     slack_file = folder / "slack.rpt"
     if slack_file.is_file():
         for line in slack_file.read_text().splitlines():
+            found = SLEW_LINE.match(line)
+            if found:
+                figures["slew_slack"] = float(found.group(1))
+                figures["slew_violators"] = int(found.group(2))
+                continue
             found = SLACK_LINE.match(line)
             if not found:
                 problems.append(f"unparsed line in slack.rpt: {line!r}")
@@ -62,6 +69,21 @@ def read_session(folder):
     for side in ("setup", "hold"):
         if f"{side}_wns" not in figures:
             problems.append(f"no {side} slack in slack.rpt")
+    if "slew_violators" not in figures:
+        problems.append("no slew line in slack.rpt")
+
+    # the worst slew pin, from the first row of sta's table
+    slew_file = folder / "slew.rpt"
+    if slew_file.is_file():
+        rows = [SLEW_ROW.match(line.strip()) for line in slew_file.read_text().splitlines()]
+        rows = [row for row in rows if row]
+        if rows:
+            figures["slew_pin"] = rows[0].group(1)
+            figures["slew_ps"] = float(rows[0].group(3))
+        elif figures.get("slew_violators", 0) > 0:
+            problems.append("no pin row in slew.rpt")
+    else:
+        problems.append("no slew.rpt")
 
     coverage_file = folder / "coverage.rpt"
     if coverage_file.is_file():
@@ -81,6 +103,10 @@ def read_session(folder):
         if figures.get(f"{side}_wns", 0.0) < 0.0:
             problems.append(
                 f"negative {side} slack {figures[f'{side}_wns']:.2f} ps at {figures[f'{side}_endpoint']}")
+    if figures.get("slew_violators", 0) > 0:
+        problems.append(
+            f"{figures['slew_violators']} pins over the slew limit, worst {figures.get('slew_pin', '-')} "
+            f"at {figures.get('slew_ps', 0.0):.1f} ps (slack {figures['slew_slack']:.2f} ps)")
     if figures.get("unannotated_nets", 0) > 0:
         problems.append(
             f"{figures['unannotated_nets']} nets without parasitics, {figures.get('unannotated_nets_first', '')} first")
@@ -104,7 +130,7 @@ def main():
     arguments = parser.parse_args()
 
     header = ["mode", "corner", "setup_wns_ps", "setup_tns_ps", "setup_violators",
-              "hold_wns_ps", "hold_tns_ps", "hold_violators", "registers", "result",
+              "hold_wns_ps", "hold_tns_ps", "hold_violators", "slew_violators", "registers", "result",
               "setup_endpoint", "hold_endpoint"]
     rows = []
     failures = []
@@ -117,7 +143,8 @@ def main():
                          cell(figures, "setup_wns"), cell(figures, "setup_tns"),
                          cell(figures, "setup_violators"),
                          cell(figures, "hold_wns"), cell(figures, "hold_tns"),
-                         cell(figures, "hold_violators"), cell(figures, "registers"),
+                         cell(figures, "hold_violators"), cell(figures, "slew_violators"),
+                         cell(figures, "registers"),
                          "FAIL" if problems else "PASS",
                          cell(figures, "setup_endpoint"), cell(figures, "hold_endpoint")])
 
@@ -126,15 +153,15 @@ def main():
         for row in rows:
             stream.write("\t".join(row) + "\n")
 
-    widths = [max(len(row[index]) for row in [header] + rows) for index in range(10)]
+    widths = [max(len(row[index]) for row in [header] + rows) for index in range(11)]
     for row in [header] + rows:
-        print("  ".join(value.rjust(width) for value, width in zip(row[:10], widths)))
+        print("  ".join(value.rjust(width) for value, width in zip(row[:11], widths)))
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         print(f"flat timing: {len(failures)} failures")
         return 1
-    print("flat timing: every mode and corner met setup and hold")
+    print("flat timing: every mode and corner met setup, hold and slew")
     return 0
 
 
