@@ -159,8 +159,19 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(BANK_VIEWS)/attribute_b
 
 route-top: $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
-	$(FLOW_TOP) do-cts do-route do-finish
+# the top's steps from the tree to its GDS are targets of their own, so that a build that is cut off
+# goes on from the last database written; ORFS writes each database at the end of its step
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(DIGESTS)/top_route
+	$(FLOW_TOP) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(FLOW_TOP) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(FLOW_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(FLOW_TOP) do-finish
 	$(FLOW_TOP) do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_TOP) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
@@ -182,22 +193,33 @@ eco_run_listing = rm -f $(TOP_FINAL)/$(2) $(TOP_FINAL)/$(2).drc; \
 	  if [ $$attempt -eq 5 ] || [ $$(cat $(TOP_FINAL)/$(2) 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
 	done
 
-# the chain's result is kept in a folder of its own, from which the last step starts, so that a
-# change to that step alone redoes only it, from the same input
-$(TOP_CHAIN)/6_final.odb: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
+# each step of the chain keeps its result (database, parasitics and constraints) in a folder of its
+# own, written whole or not at all, and the next step starts from that folder, so that a build that
+# is cut off goes on from the last step that ended; the chain's first step empties the folders
+# the third step's folder is the chain's result, from which the last step starts, so that a change
+# to that step alone redoes only it, from the same input
+TOP_STEPS = $(TOP_FINAL)/steps
+keep_step = rm -rf $(1) $(1).new; mkdir -p $(1).new && \
+	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.odb $(1).new/ && mv $(1).new $(1)
+
+$(TOP_STEPS)/1_eco/6_final.odb: $(TOP_RESULTS)/6_final.gds $(DIGESTS)/top_eco
 	mkdir -p $(TOP_FINAL)
-	rm -rf $(TOP_CHAIN)
+	rm -rf $(TOP_CHAIN) $(TOP_STEPS)
 	$(call eco_run_listing,eco_top.tcl,6_eco_reroute_nets.txt,6_eco,$(TOP_RESULTS))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
-	$(call eco_run_listing,eco_slew.tcl,6_eco_slew_reroute_nets.txt,6_eco_slew,$(TOP_FINAL))
+	$(call keep_step,$(TOP_STEPS)/1_eco)
+
+$(TOP_STEPS)/2_slew/6_final.odb: $(TOP_STEPS)/1_eco/6_final.odb
+	$(call eco_run_listing,eco_slew.tcl,6_eco_slew_reroute_nets.txt,6_eco_slew,$(TOP_STEPS)/1_eco)
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
+	$(call keep_step,$(TOP_STEPS)/2_slew)
+
+$(TOP_CHAIN)/6_final.odb: $(TOP_STEPS)/2_slew/6_final.odb
 	$(FLOW_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_setup_slack.tcl RUN_LOG_NAME_STEM=6_eco_setup_slack \
-	  ECO_SOURCE_DIR=$(TOP_FINAL)
-	$(call eco_run_listing,eco_shift.tcl,6_eco_shift_reroute_nets.txt,6_eco_shift,$(TOP_FINAL),SHIFT_SDC_FILE=$(CURDIR)/constraints/phonolite_mac/shift.sdc)
+	  ECO_SOURCE_DIR=$(TOP_STEPS)/2_slew
+	$(call eco_run_listing,eco_shift.tcl,6_eco_shift_reroute_nets.txt,6_eco_shift,$(TOP_STEPS)/2_slew,SHIFT_SDC_FILE=$(CURDIR)/constraints/phonolite_mac/shift.sdc)
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
-	mkdir -p $(TOP_CHAIN).new
-	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.odb $(TOP_CHAIN).new/
-	mv $(TOP_CHAIN).new $(TOP_CHAIN)
+	$(call keep_step,$(TOP_CHAIN))
 
 # hold buffer removal on paths short of setup, on the chain's result (flow/eco_final.tcl), then
 # the final report and GDS
