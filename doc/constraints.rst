@@ -56,6 +56,22 @@ Each view is written from the routed database and its extracted parasitics, in
 an OpenROAD session with one corner loaded, because a session with several
 corners gives every view the slow corner's clock-to-output.
 
+The partition's ``views.sdc`` names six input transitions, 10 to 320 ps.
+``write_timing_model`` takes each input at one transition and writes scalar
+setup and hold times, so the view step writes the view once a transition,
+with every data input at it, and merges them (``flow/abstract_slew.tcl``):
+each setup and hold time becomes a table over the constrained pin's
+transition, each delay table of the ``scan_en`` to ``scan_out`` arcs a table
+over the input's transition and the load, and each data input gets 320 ps as
+its ``max_transition``, which is the cells' own limit. Any other difference
+between the views stops the step. The partition is signed off with a
+``BUFx2_ASAP7_75t_R`` at each input, a slew of a few picoseconds; a scalar
+view taken at no transition let the top deliver 599 ps to a scan input and
+257 ps to a read-row input, where flat timing read the port buffer's delay
+158 ps and setup -22.1 ps that the top's sign-off read met. At
+``read_row[3]`` the slow view's setup time rises from -106.7 ps at 10 ps to
+-50.1 ps at 320 ps.
+
 .. list-table::
    :header-rows: 1
 

@@ -23,7 +23,13 @@ if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
 set_clock_latency -source 0 [all_clocks]
 
 set abstract_dir $::env(ABSTRACT_DIR)
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
+set lib_path $abstract_dir/$::env(DESIGN_NAME)_$corner.lib
+if { [info exists ::views_input_transitions] } {
+  source $::env(FLOW_DIR)/abstract_slew.tcl
+  write_slew_timing_model $::env(DESIGN_NAME)_$corner $lib_path $::views_input_transitions
+} else {
+  write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib_path
+}
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$::env(DESIGN_NAME).lef
 }

@@ -32,7 +32,7 @@ SYNTH_INPUTS = design.json $(RTL_FILES) flow/common.mk
 PLACE_INPUTS = flow/pre_resize.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/floorplan_checks.tcl flow/macro_check.tcl \
   flow/post_global_place.tcl flow/post_detail_place.tcl flow/sdc_check.tcl flow/post_place_reports.tcl flow/save_image.tcl
 ROUTE_INPUTS = flow/route.mk flow/pre_cts.tcl flow/post_cts.tcl flow/pre_final_report.tcl flow/post_final_report.tcl
-VIEW_INPUTS = flow/abstract.tcl
+VIEW_INPUTS = flow/abstract.tcl flow/abstract_slew.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_hold.tcl
 
 digest_bank_rtl = $(SYNTH_INPUTS) flow/attribute_bank/config.mk
