@@ -9,6 +9,11 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 # the views file sets no driving cell on clk, which write_timing_model would count into every arc
 set ::clock_tree_built [expr { [string index $stage 0] >= 4 }]
 read_sdc $::env(VIEWS_SDC_FILE)
+# a level whose views are tables over the input transition names the points beside its views file
+set transitions_file [file rootname $::env(VIEWS_SDC_FILE)]_transitions.tcl
+if { [file exists $transitions_file] } {
+  source $transitions_file
+}
 
 if { [file exists $::env(RESULTS_DIR)/$stage.spef] } {
   read_spef $::env(RESULTS_DIR)/$stage.spef
