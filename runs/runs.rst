@@ -296,3 +296,14 @@ figures before and after.
      - 0
      - 4,138 um2
      - `Top route <top_route.rst>`_
+   * - ``phonolite_mac`` eighth try, last ECO step
+     - ``92416ae``, flow ``271d031``
+     - two ECO hold buffers off the table's read addresses, final report,
+       GDS, views; whole sign-off run cut off after its slack check
+     - +12.5 ps (sign-off)
+     - 0 (sign-off)
+     - +3.1 ps (sign-off)
+     - 0
+     - 0
+     - 
+     - `Top route <top_route.rst>`_

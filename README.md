@@ -24,11 +24,19 @@ missed setup by 17.8 ps at the table's read address, hold in `shift` by
 try on the signed-off partition's views (`runs/top_route.rst`) met setup
 and hold in every mode and failed on port register skew (48.6 ps against
 44.4 on one register). The eighth try, whose tree step moves late port
-registers, passes port register skew and clock slew at every corner; its
-whole run fails on setup by 5.8 ps at SS on one endpoint (the table's read
-address) and on the bench's write rate. The open items are listed in `signoff/pending` and
-below. The RTL is frozen at its content of commit 92416ae (specification,
-RTL freeze).
+registers, passes port register skew and clock slew at every corner, and
+missed setup by 5.8 ps at SS on one endpoint (the table's read address)
+behind two ECO hold buffers. A last ECO step now takes such buffers off
+where hold allows; on the eighth try it removed two, and a whole sign-off
+run on that database read setup +12.5 ps and hold +3.1 ps before it was cut
+off by the end of its session, so its remaining checks (clocks, mutants,
+DRC, goals) have no result on that database. Flat timing of the eighth try
+found the partitions' inputs driven at up to 599 ps, far beyond the slew
+the partition is signed off at; the partition's timing views are now
+tables over the input's transition with a 320 ps limit, and the top's ninth
+try on them is being built, stage by stage (`runs/top_route.rst`). The open
+items are listed in `signoff/pending` and below. The RTL is frozen at its
+content of commit 92416ae (specification, RTL freeze).
 
 ## Targets
 
@@ -49,24 +57,28 @@ RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -5.8 ps on one endpoint, `fetch_prim[1]` to the table's `raddr_in[1]` (open) | `runs/top_route.rst`, eighth try (flow d4917da) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+3.1 ps) | `runs/top_route.rst`, eighth try |
+| Top setup WNS at SS | 0 | +12.5 ps at sign-off after the last ECO step (run cut off before its end); -5.8 ps before it | `runs/top_route.rst`, eighth try and its last ECO step (flow 271d031) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+3.1 ps) | `runs/top_route.rst`, eighth try and its last ECO step |
 | Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, seventh try |
 | Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
 | Port register skew, top | 44.4 ps | passes at every corner | `runs/top_route.rst`, eighth try |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 527.5 ps at the top and 530.9 ps in a partition; skew 126.2 ps over both levels (open); `reg_clk` 102.5 ps, skew 3.2 ps | `runs/top_route.rst`, eighth try |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
-| Flat timing, both levels | no negative slack | setup -22.1 ps at SS at `bank_1`'s read-row inputs, hold -0.82 ps at FF inside `bank_1` (open) | `runs/top_route.rst`, eighth try |
+| Flat timing, both levels | no negative slack | eighth try: setup -22.1 ps at SS at `bank_1`'s read-row inputs behind a 257 ps slew, hold -0.82 ps at FF inside `bank_1`, partition inputs at up to 599 ps (open; not run after the last ECO step) | `runs/top_route.rst`, eighth try |
 
 ## What is open
 
-- Top setup at SS: -5.8 ps on one endpoint, `fetch_prim[1]` to the table's
-  `raddr_in[1]`, where the flow's extraction read -3.01 ps (eighth try).
+- The top's ninth try, on the slew-indexed partition views, is not yet built
+  to the end: at this machine's pace the top takes about seven hours from
+  placement, and make goes on from the last stage that ended.
+- The whole sign-off run after the eighth try's last ECO step was cut off:
+  clocks, mutants, DRC and goals have no result on that database.
+- Partition input slew: the eighth try drove partition inputs at up to
+  599 ps against the 320 ps cell limit, which sign-off, reading the
+  partition's scalar view, did not see; the ninth try's views bound it.
 - Skew over both levels, 126.2 ps against 100 (own target, eighth try).
 - Flat timing: setup -22.1 ps at `bank_1`'s read-row inputs, behind a top
-  driver at 257 ps of slew, where the top's sign-off reads the path met
-  through the partition's timing view; hold -0.82 ps inside a partition
-  (eighth try).
+  driver at 257 ps of slew; hold -0.82 ps inside a partition (eighth try).
 - SRAM setup margin against 45 ps at the table: inputs -19.0 ps, outputs
   37.3 ps (own target, eighth try).
 - The bench's write rate, 99% against 100%.
@@ -114,6 +126,12 @@ took 1 h 34 min on 14 threads in the previous build; the top's whole
 scan simulation and targets 10 minutes. From these stages `make signoff`
 should take about 6 hours; these were separate `make` invocations, so that
 is an estimate, not a measurement of one.
+On a later machine of the same kind that ran about half as fast, `make
+abstract-bank FLOW_CORES=14` took 3 h 43 min from an empty build folder
+(detailed routing 73 min, the two ECO passes 1 h 36 min), so the top's
+stages from the tree to the end of its ECO chain are make targets of their
+own, and an invocation that is cut off goes on from the last one that
+ended.
 Pass `FLOW_CORES=14` to pin the thread count, since routing repeats exactly
 only at a fixed count.
 
