@@ -157,3 +157,68 @@ change::
 
    SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
    setup_slack_ns=0.005502 hold_slack_ns=0.004837 cell_area_um2=5138.5 power_mw=37.117
+
+Rebuild on a slower machine
+---------------------------
+
+The build folder was empty again, on a machine of the same kind that ran
+about half as fast. ``make abstract-bank FLOW_CORES=14`` from the files of
+commit ``271d031`` (the partition's inputs unchanged since ``a14c773``) took
+3 h 43 min, with the project's CI run beside it for its first 35 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Time
+   * - synthesis
+     - 05:47:42
+     - 2 min
+   * - floorplan, placement, reports, picture
+     - 06:01:26
+     - 14 min
+   * - clock tree and repair
+     - 06:07:20
+     - 6 min
+   * - global route and repair
+     - 06:24:28
+     - 17 min
+   * - detailed route
+     - 07:41:03
+     - 76 min, 73 min of it in the router (19.8 GB peak); 21,853 to 0
+       violations in 9 iterations
+   * - fill, final report, GDS, picture
+     - 07:47:25
+     - 6 min
+   * - ECO stage, two passes, final reports, GDS
+     - 09:23:38
+     - 1 h 36 min (21.0 GB peak)
+   * - views, one session a corner
+     - 09:28:58
+     - 5 min
+
+The base database read setup -38.46 ps at ``write_data_q[201]``, and the ECO
+passes made the same edits as before (9 hold buffers removed, 113 added on
+111 endpoints, 26 cells to LVT, 291 nets rerouted; then 2 removed, 366 added
+on 360 endpoints, 75 cells to LVT, 726 nets rerouted), ending at setup
++5.01 ps (``write_data_q[14]``) and hold +4.84 ps on the flow's final report.
+
+A whole sign-off run (``signoff run signoff/attribute_bank.toml -j 4
+--record``, 09:41 to 10:24 beside the top's placement and tree step, its DRC
+2,204 s) passed with the same figures, and ``runs/signoff.csv`` did not
+change::
+
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.005502 hold_slack_ns=0.004837 cell_area_um2=5138.5 power_mw=37.117
+
+A first start of that run was stopped at its routing check, which a stray
+kill of the flow's processes had ended, and was not counted.
+
+The views were then written again with setup and hold tables over the
+input's transition (``flow/abstract_slew.tcl``, commit ``92adca6`` and the
+next), under two minutes a corner: 1,396 constraint tables and 16 arc tables
+(``scan_en`` to ``scan_out``) over 10 to 320 ps, and a 320 ps
+``max_transition`` on each of the 349 data inputs. At ``read_row[3]`` the
+slow view's setup time reads -95.6 ps at 10 ps of input transition and
+-63.8 ps at 320 ps.

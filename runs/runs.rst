@@ -307,3 +307,14 @@ figures before and after.
      - 0
      - 
      - `Top route <top_route.rst>`_
+   * - ``attribute_bank`` sixth pass, rebuilt on a machine half as fast
+     - ``92416ae``, flow ``271d031``
+     - GDS after two ECO passes, views, a whole sign-off run, SIGNOFF PASS
+       with the same figures; views then written again as slew tables
+     - +5.5 ps (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - 0
+     - 5,138.5 um2
+     - `Partition route, sixth pass <bank_route_sixth.rst>`_
