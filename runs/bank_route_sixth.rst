@@ -220,5 +220,5 @@ input's transition (``flow/abstract_slew.tcl``, commit ``92adca6`` and the
 next), under two minutes a corner: 1,396 constraint tables and 16 arc tables
 (``scan_en`` to ``scan_out``) over 10 to 320 ps, and a 320 ps
 ``max_transition`` on each of the 349 data inputs. At ``read_row[3]`` the
-slow view's setup time reads -95.6 ps at 10 ps of input transition and
+slow view's rising setup time reads -95.6 ps at 10 ps of input transition and
 -63.8 ps at 320 ps.
