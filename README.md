@@ -34,8 +34,9 @@ DRC, goals) have no result on that database. Flat timing of the eighth try
 found the partitions' inputs driven at up to 599 ps, far beyond the slew
 the partition is signed off at; the partition's timing views are now
 tables over the input's transition with a 320 ps limit, and the top's ninth
-try on them missed setup by 175 ps at global route, not yet traced
-(`runs/top_route.rst`). The open
+try on them read setup -175 ps at global route but -14.6 ps once routed,
+and -8.4 ps with hold met after its ECO stage; the rest of its ECO chain
+is being built (`runs/top_route.rst`). The open
 items are listed in `signoff/pending` and below. The RTL is frozen at its
 content of commit 92416ae (specification, RTL freeze).
 
@@ -69,10 +70,10 @@ content of commit 92416ae (specification, RTL freeze).
 
 ## What is open
 
-- The top's ninth try, on the slew-indexed partition views, read setup
-  -175.3 ps at global route and a clock tree about 50 ps longer than the
-  eighth try's, with 63 port registers beyond the tree step's tolerance;
-  its cause was not traced, and the try was not built to its end.
+- The top's ninth try, on the slew-indexed partition views, is routed
+  (setup -14.6 ps, hold -24.8 ps before its ECO stage; -8.4 ps and
+  +0.03 ps after it); its slew, shift and last ECO steps and its sign-off
+  run have not yet run to their end.
 - The whole sign-off run after the eighth try's last ECO step was cut off:
   clocks, mutants, DRC and goals have no result on that database.
 - Partition input slew: the eighth try drove partition inputs at up to
