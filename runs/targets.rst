@@ -312,6 +312,11 @@ expected. Both passed.
    * - flat timing, slack
      - ``func.sdc`` with a 500 ps period
      - ``negative setup slack -670.83 ps at bank_3/write_mask_q[6]``
+   * - flat timing, slew (added later, see below)
+     - ``func.sdc`` with ``set_max_transition 20`` on the design
+     - ``512747 pins over the slew limit, worst
+       bank_0/u_write_transpose/gen_group[1].gen_component[1].u_capture_gate/u_icg/ENA
+       at 312.4 ps``
    * - flat timing, inputs
      - top results without ``6_final.spef``
      - ``FLAT_TOP_SPEF ... is missing``
@@ -342,6 +347,19 @@ expected. Both passed.
    * - static drop
      - 300 mW for each ``fakeram_256x128``
      - 67.4%
+
+The slew row was added with the flat timing check's slew limit. Its demo
+first ran with ``make flat-timing-demo CHECKS_THREADS=1
+CHECK_TOP_RESULTS=build/flow/phonolite_mac/results/asap7/phonolite_mac/base``
+on the top's ninth try, routed, before its ECO stage, under the sixth
+partition pass (commit ``306c953``, 16 minutes beside that try's ECO chain).
+All five flat timing demos failed as expected. On that run the other rows
+read: slack -406.39 ps at ``u_release_queue/release_entry_valid[0]``,
+``FLAT_TOP_SPEF ... is missing``, ``10 nets without parasitics, _13_/Y
+first`` and ``unparsed line in slack.rpt``. With the 20 ps limit the same
+session also read setup -17.59 ps at that endpoint under the real period;
+that figure is the routed base's, before its ECO stage, and the flat timing
+check proper has not run on the ninth try.
 
 Not run
 -------
