@@ -318,3 +318,14 @@ figures before and after.
      - 0
      - 5,138.5 um2
      - `Partition route, sixth pass <bank_route_sixth.rst>`_
+   * - ``phonolite_mac`` ninth try, on the slew-table partition views
+     - ``92416ae``, flow ``d65a2bd``
+     - GDS after the whole ECO chain (built by make across two sessions), a
+       whole sign-off run: slack and port register skew fail, goals open
+     - -8.6 ps (sign-off)
+     - -12.1 ps (sign-off)
+     - +6.1 ps (sign-off)
+     - 0
+     - 0
+     - 4,243.7 um2
+     - `Top route <top_route.rst>`_

@@ -12,32 +12,23 @@ levels.
 
 ![Routed partition attribute_bank, sixth pass, signed off](runs/attribute_bank_route_sixth.png)
 
-![Routed top phonolite_mac, eighth try, before its ECO stage](runs/phonolite_mac_route_eighth.png)
+![Routed top phonolite_mac, ninth try, before its ECO chain](runs/phonolite_mac_route_ninth.png)
 
 The design is **not signed off** as a whole. The partition `attribute_bank`
 is: its sixth pass (`make abstract-bank FLOW_CORES=10`, 50 min from its routed
 database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
 `signoff` run (27 checks passed, setup +5.5 ps, hold +4.8 ps). The top's
-sixth try (`runs/top_route.rst`) routed clean and passed 23 checks, but
-missed setup by 17.8 ps at the table's read address, hold in `shift` by
-58.9 ps and port register skew by 5.6 ps on one register. The top's seventh
-try on the signed-off partition's views (`runs/top_route.rst`) met setup
-and hold in every mode and failed on port register skew (48.6 ps against
-44.4 on one register). The eighth try, whose tree step moves late port
-registers, passes port register skew and clock slew at every corner, and
-missed setup by 5.8 ps at SS on one endpoint (the table's read address)
-behind two ECO hold buffers. A last ECO step now takes such buffers off
-where hold allows; on the eighth try it removed two, and a whole sign-off
-run on that database read setup +12.5 ps and hold +3.1 ps before it was cut
-off by the end of its session, so its remaining checks (clocks, mutants,
-DRC, goals) have no result on that database. Flat timing of the eighth try
-found the partitions' inputs driven at up to 599 ps, far beyond the slew
-the partition is signed off at; the partition's timing views are now
-tables over the input's transition with a 320 ps limit, and the top's ninth
-try on them read setup -175 ps at global route but -14.6 ps once routed,
-and -8.4 ps with hold met after its ECO stage; the rest of its ECO chain
-is being built (`runs/top_route.rst`). The open
-items are listed in `signoff/pending` and below. The RTL is frozen at its
+latest try, the ninth, is built by `make eco-top` on the partition's views
+written as tables over the input transition, and its whole sign-off run
+(`runs/top_route.rst`) passed 26 checks, DRC, LVS, routing and hold in
+every mode among them, and failed two: setup at SS by 8.6 ps on 4
+endpoints (1.6 ps in `bist`) and port register skew, 64.1 ps against 44.4
+on 20 of 1,647 registers; the bench's write rate stays open. Flat timing
+of that try found no pin over the slew limit and hold met, and setup
+-18.9 ps at SS. The eighth try, on the partition's scalar views, read
+setup +12.5 ps and hold +3.1 ps at sign-off after its last ECO step, but
+its run was cut off after the slack check and its database was replaced.
+The open items are listed in `signoff/pending` and below. The RTL is frozen at its
 content of commit 92416ae (specification, RTL freeze).
 
 ## Targets
@@ -51,7 +42,7 @@ content of commit 92416ae (specification, RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 163,545 routed standard cells with tree and repair buffers, counted by the targets script | `runs/top_route.rst`, eighth try |
+| Placed cells | about 104,000 | 164,623 routed standard cells with tree and repair buffers (4 x 32,872 + 33,135), counted by the targets script | `runs/top_route.rst`, ninth try |
 | Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
 | Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
@@ -59,35 +50,34 @@ content of commit 92416ae (specification, RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | +12.5 ps at sign-off after the last ECO step (run cut off before its end); -5.8 ps before it | `runs/top_route.rst`, eighth try and its last ECO step (flow 271d031) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+3.1 ps) | `runs/top_route.rst`, eighth try and its last ECO step |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, seventh try |
-| Top slew | 320 ps | passes in the whole run | `runs/top_route.rst`, sixth try |
-| Port register skew, top | 44.4 ps | passes at every corner | `runs/top_route.rst`, eighth try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 527.5 ps at the top and 530.9 ps in a partition; skew 126.2 ps over both levels (open); `reg_clk` 102.5 ps, skew 3.2 ps | `runs/top_route.rst`, eighth try |
-| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/targets.rst`, sixth try |
-| Flat timing, both levels | no negative slack | eighth try: setup -22.1 ps at SS at `bank_1`'s read-row inputs behind a 257 ps slew, hold -0.82 ps at FF inside `bank_1`, partition inputs at up to 599 ps (open; not run after the last ECO step) | `runs/top_route.rst`, eighth try |
+| Top setup WNS at SS | 0 | -8.6 ps in `func` on 4 endpoints, -1.6 ps in `bist` (open) | `runs/top_route.rst`, ninth try (flow d65a2bd) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+6.1 ps) | `runs/top_route.rst`, ninth try |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try |
+| Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try |
+| Port register skew, top | 44.4 ps | 64.1 ps at SS, 59.4 at TT, 58.3 at FF on 20 of 1,647 registers (open) | `runs/top_route.rst`, ninth try |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 599.3 ps at the top (open) and 590.7 ps in a partition; skew 153.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try |
+| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try |
+| Flat timing, both levels | no negative slack | setup -18.9 ps at SS in `func`, -11.7 ps in `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try |
 
 ## What is open
 
-- The top's ninth try, on the slew-indexed partition views, is routed
-  (setup -14.6 ps, hold -24.8 ps before its ECO stage; -8.4 ps and
-  +0.03 ps after it); its slew, shift and last ECO steps and its sign-off
-  run have not yet run to their end.
-- The whole sign-off run after the eighth try's last ECO step was cut off:
-  clocks, mutants, DRC and goals have no result on that database.
-- Partition input slew: the eighth try drove partition inputs at up to
-  599 ps against the 320 ps cell limit, which sign-off, reading the
-  partition's scalar view, did not see; the ninth try's views bound it.
-- Skew over both levels, 126.2 ps against 100 (own target, eighth try).
-- Flat timing: setup -22.1 ps at `bank_1`'s read-row inputs, behind a top
-  driver at 257 ps of slew; hold -0.82 ps inside a partition (eighth try).
-- SRAM setup margin against 45 ps at the table: inputs -19.0 ps, outputs
-  37.3 ps (own target, eighth try).
+- Top setup at SS: -8.6 ps at sign-off in `func` on 4 endpoints (into
+  `u_release_queue/release_entry_valid[0]`), -1.6 ps in `bist`; flat
+  timing reads -18.9 ps and -11.7 ps (ninth try).
+- Top port register skew: 64.1 ps at SS against 44.4 on 20 of 1,647
+  registers. The tree step left 63 port registers beyond its tolerance on
+  a branch that is late as a whole (ninth try); not yet fixed.
+- `clk` insertion at the top 599.3 ps against 595, and skew over both
+  levels 153.5 ps against 100 (own targets, ninth try).
+- SRAM setup margin against 45 ps at the table: inputs -11.7 ps, outputs
+  -0.9 ps (own target, ninth try).
 - The bench's write rate, 99% against 100%.
-- Placed cells, 163,545 routed standard cells against the plan's 104,000.
+- Placed cells, 164,623 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
-  invocation from a clean checkout.
+  invocation from a clean checkout; on this machine the top alone takes
+  about seven hours from placement to its last ECO step, so a build is
+  taken over more than one session, each `make` going on from the last
+  stage that ended.
 
 ## Tools
 
