@@ -66,7 +66,7 @@ $(DIGESTS)/bank_synth $(DIGESTS)/top_synth: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: FORCE synth-bank place-bank cts-bank grt-bank route-bank abstract-bank eco-bank
-.PHONY: synth-top synth-top-chunks place-top route-top abstract-top eco-top views check-floorplan
+.PHONY: synth-top synth-top-chunks place-top route-top abstract-top eco-top views check-floorplan probe-top-clock
 
 # partition
 synth-bank: $(BANK_RESULTS)/1_synth.odb
@@ -252,6 +252,10 @@ views: abstract-bank abstract-top
 	    cp constraints/$$level/$$mode.sdc $(VIEWS_BUILD)/$${level}_$$mode.sdc || exit 1; \
 	  done || exit 1; \
 	done
+
+# report, not a check: the clock path of chosen registers on the top's tree database
+probe-top-clock: $(TOP_RESULTS)/4_cts.odb
+	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/scripts/probes/clock_chain.tcl RUN_LOG_NAME_STEM=probe_clock
 
 check-floorplan:
 	for level in $(FLOW_CHECK_LEVELS); do \

@@ -66,7 +66,9 @@ content of commit 92416ae (specification, RTL freeze).
   timing reads -18.9 ps and -11.7 ps (ninth try).
 - Top port register skew: 64.1 ps at SS against 44.4 on 20 of 1,647
   registers. The tree step left 63 port registers beyond its tolerance on
-  a branch that is late as a whole (ninth try); not yet fixed.
+  a branch that is late as a whole (ninth try): one second-level tree
+  buffer drives 19 leaves and arrives 63.5 ps after its sibling
+  (`make probe-top-clock`); splitting its load is not yet tried.
 - `clk` insertion at the top 599.3 ps against 595, and skew over both
   levels 153.5 ps against 100 (own targets, ninth try).
 - SRAM setup margin against 45 ps at the table: inputs -11.7 ps, outputs
