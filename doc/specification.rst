@@ -610,16 +610,35 @@ setup slack of each endpoint under the flow's constraints, which a session of
 its own reads first, because the constraints helper refuses to read one
 mode's port budgets after another's.
 
-The top's last ECO step reads the flow's constraints on the shift step's
+After the shift step, the top's clock split step splits the load of one
+second-level tree buffer of the register tree. On the ninth try's routed
+database, ``clkbuf_2_0_0_clk_regs`` drove 19 leaf buffers through 94 fF over
+about 50 by 115 um, its output came 89 ps after its input's driver, and its
+nine western leaves, which hold every port register that sign-off found
+late (20 of 1,647, up to 64.1 ps after the mean at SS), came about 28 ps
+after its eastern leaves. A second buffer of the tree's cell, on the same
+input net and placed midway between the old buffer and those leaves, takes
+the nine western leaves. The step names the buffer and leaves of that one
+database, and stops if one is missing or not driven as named. The tree
+step's port register step could not help there, since every leaf within its
+reach was as late.
+
+The top's last ECO step reads the flow's constraints on the clock split's
 result. On each path within 5 ps of setup it takes off the ECO stage's or slew
 step's hold buffer that leaves the most hold slack, as long as at least 6 ps
 remain after the buffer's own delay at FF. On the eighth try the ECO stage had
 put two buffers (85 ps at SS) ahead of the table's read address
 ``u_table_ram_0/raddr_in[1]``, and sign-off read setup -5.8 ps there at SS
 with hold at +26.9 ps at FF. The shift step's buffers are left alone, because
-this session does not read ``shift``'s constraints. The result of the steps
-before it is kept in a folder of its own, so a change to this step alone
-starts it again from the same input.
+this session does not read ``shift``'s constraints. On each path still
+within 10 ps of setup, the driver with the slowest output edge over 100 ps
+then gets a BUFx6f beside it that takes all its loads: on the ninth try
+sign-off's two worst setup misses each had one such edge (an AOI21x1
+driving 15.8 fF at 209 ps of slew into ``release_entry_valid[0]``, and a
+scan flop's QN at 239 ps). Last, hold buffers go where the split's new
+clock arrivals leave hold short, with the targets of the other steps. The
+results of the steps before it are kept in folders of their own, so a
+change to this step alone starts it again from the same input.
 
 Sign-off holds the registers on port paths within 44.4 ps of their mean
 clock arrival. One register, ``u_fetch_crossbar/fetch_rsp_valid``, stood
