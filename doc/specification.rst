@@ -630,7 +630,17 @@ remain after the buffer's own delay at FF. On the eighth try the ECO stage had
 put two buffers (85 ps at SS) ahead of the table's read address
 ``u_table_ram_0/raddr_in[1]``, and sign-off read setup -5.8 ps there at SS
 with hold at +26.9 ps at FF. The shift step's buffers are left alone, because
-this session does not read ``shift``'s constraints. On each path still
+this session does not read ``shift``'s constraints. A path still short of
+setup whose worst hold path joins it a few stages before the endpoint then
+loses the ECO hold buffers on that shared segment, nearest the endpoint
+first, until their delay at SS covers the miss and 5 ps, whatever hold is
+left; hold is restored by buffers ahead of the pin where the hold path
+joins, while that pin keeps 60 ps of setup slack. On the clock split's
+result sign-off read setup -23.0 ps at SS at ``u_table_ram_0/raddr_in[1]``,
+behind three hold buffers at the pin (43 ps at FF, 93 ps at SS) that served
+the hold path from ``fetch_valid``, which joins the setup path from
+``fetch_prim[1]`` four stages before the pin; a buffer on the shared segment
+costs its delay at FF about 2.2 times over at SS. On each path still
 within 10 ps of setup, the driver with the slowest output edge over 100 ps
 then gets a BUFx6f beside it that takes all its loads: on the ninth try
 sign-off's two worst setup misses each had one such edge (an AOI21x1

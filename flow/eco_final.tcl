@@ -1,6 +1,7 @@
 # the top's last ECO step, after the clock split (flow/eco_clock.tcl): hold buffer removal on paths
-# short of setup, a buffer after each slow edge on paths short of setup, and hold buffers where the
-# split's new clock arrivals leave hold short
+# short of setup, hold delay moved off segments that a short setup path shares with its hold path,
+# a buffer after each slow edge on paths short of setup, and hold buffers where the split's new
+# clock arrivals leave hold short
 #
 # hold buffer removal
 # the eighth try's ECO stage put two hold buffers (BUFx2, 41.5 and 43.4 ps at SS) ahead of the
@@ -105,6 +106,108 @@ set block [ord::get_db_block]
 set masters [eco_masters]
 # removed before the incremental router starts, which stops on a removed buffer's pin (GRT-0703)
 lassign [eco_final_removal {(^|/)(eco_hold|eco_slew_hold)_[0-9]+$} 6.0 5.0 4] removed removed_nets
+
+# hold delay moved off a shared segment
+# on the clock split's result, sign-off read setup -23.0 ps at SS at u_table_ram_0/raddr_in[1]
+# (fetch_prim[1], ten stages), behind three hold buffers at the pin (43 ps at FF, 93 ps at SS),
+# while that pin's hold came from another input, fetch_valid, whose path joins the first at a gate
+# a few stages before the pin: a buffer on the shared segment delays both paths, at SS about 2.2
+# times its delay at FF; the same held for u_table_ram_0/raddr_in[0] and [2] to [6] (setup -10 to
+# -15 ps on the flow's extraction), where no buffer could go within the hold margin
+# so on a path still short of setup whose worst hold path shares its last stages, the ECO hold
+# buffers on that shared segment are removed, nearest the endpoint first, until their delay at SS
+# covers the setup miss and a margin, whatever the hold slack left; hold is then restored on the
+# short path's own branch (eco_branch_hold_buffers below), and the endpoint hold buffers of the
+# other steps' kind (flow/eco_hold.tcl) take what that leaves
+proc path_pin_names { path } {
+  set names {}
+  foreach point [get_property $path points] {
+    lappend names [get_full_name [get_property $point pin]]
+  }
+  return $names
+}
+# each path's pins are read before the next search, which frees the path objects of the last one
+proc shared_tail { endpoint } {
+  set max_path [lindex [find_timing_paths -to $endpoint -path_delay max] 0]
+  if { $max_path == "" } {
+    return [list {} {}]
+  }
+  set max_pins [path_pin_names $max_path]
+  set min_path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  if { $min_path == "" } {
+    return [list {} {}]
+  }
+  set min_pins [path_pin_names $min_path]
+  set i [expr { [llength $max_pins] - 1 }]
+  set j [expr { [llength $min_pins] - 1 }]
+  set tail {}
+  while { $i >= 0 && $j >= 0 && [lindex $max_pins $i] == [lindex $min_pins $j] } {
+    set tail [linsert $tail 0 [lindex $max_pins $i]]
+    incr i -1
+    incr j -1
+  }
+  # the short path's own pin just before the shared segment: an input pin of the gate where the
+  # two paths join
+  set branch ""
+  if { $j >= 0 && $i >= 0 } {
+    set pin [get_pins -quiet [lindex $min_pins $j]]
+    if { $pin != "" && [get_property $pin direction] == "input" && ![get_property $pin is_clock] } {
+      set branch [lindex $min_pins $j]
+    }
+  }
+  return [list $tail $branch]
+}
+proc eco_shared_removal { pattern setup_target margin } {
+  set names {}
+  set nets {}
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target] {
+    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach entry $endpoints {
+    lassign $entry endpoint slack
+    lassign [shared_tail [get_pins $endpoint]] tail branch
+    if { $branch == "" } {
+      puts [format "eco final: %s setup %.1f ps, its hold path shares no segment that ends on a branch" $endpoint $slack]
+      continue
+    }
+    set need [expr { $setup_target + $margin - $slack }]
+    set gained 0.0
+    foreach pin_name [lreverse $tail] {
+      if { $gained >= $need } {
+        break
+      }
+      set slash [string last / $pin_name]
+      set name [string range $pin_name 0 [expr { $slash - 1 }]]
+      if { ![regexp $pattern $name] || [string range $pin_name [expr { $slash + 1 }] end] != "Y" || [lsearch -exact $names $name] >= 0 } {
+        continue
+      }
+      set delay [expr { [get_property [get_pins $pin_name] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+      lappend names $name
+      set gained [expr { $gained + $delay }]
+      puts [format "eco final: %s setup %.1f ps, %s on the segment shared with its hold path removed (%.1f ps at SS), its hold to be restored at %s" \
+        $endpoint $slack $name $delay $branch]
+    }
+  }
+  if { [llength $names] == 0 } {
+    return [list {} {}]
+  }
+  set block [ord::get_db_block]
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  remove_buffers {*}[get_cells $names]
+  puts "eco final: [llength $names] hold buffers removed from segments shared with hold paths"
+  return [list $names $nets]
+}
+lassign [eco_shared_removal {(^|/)(eco_hold|eco_slew_hold)_[0-9]+$} 5.0 5.0] shared_removed shared_nets
+lappend removed {*}$shared_removed
+lappend removed_nets {*}$shared_nets
 report_worst_slack -max
 report_worst_slack -min
 remove_fillers
@@ -173,6 +276,59 @@ proc eco_setup_edges { target slew_floor cell } {
 }
 eco_setup_edges 10.0 100.0 BUFx6f_ASAP7_75t_L
 report_worst_slack -max
+
+# hold on the short path's own branch
+# an endpoint short of the hold target whose setup slack is within setup_limit gets a buffer ahead of
+# the branch pin where its worst hold path joins its worst setup path, when that pin's own setup
+# slack, less cost for the buffer at SS, stays at or above floor; in passes, with the timing read
+# again between them, since the next worst hold path may join elsewhere
+proc eco_branch_hold_buffers { prefix target setup_limit cost floor passes } {
+  set inserted 0
+  for { set pass 0 } { $pass < $passes } { incr pass } {
+    set short {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $target] {
+      lappend short [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set branches {}
+    foreach entry $short {
+      lassign $entry endpoint hold
+      set setup [get_property [get_pins $endpoint] slack_max]
+      if { ![string is double -strict $setup] || $setup >= $setup_limit } {
+        continue
+      }
+      lassign [shared_tail [get_pins $endpoint]] tail branch
+      if { $branch == "" || [dict exists $branches $branch] } {
+        continue
+      }
+      set branch_setup [get_property [get_pins $branch] slack_max]
+      if { ![string is double -strict $branch_setup] || $branch_setup - $cost < $floor } {
+        puts [format "$prefix: %s hold %.1f ps, setup %.1f ps, branch %s has %s ps of setup" $endpoint $hold $setup $branch $branch_setup]
+        continue
+      }
+      dict set branches $branch [list $endpoint $hold $setup $branch_setup]
+    }
+    if { [dict size $branches] == 0 } {
+      break
+    }
+    dict for {branch entry} $branches {
+      lassign $entry endpoint hold setup branch_setup
+      set iterm [sta::sta_to_db_pin [get_pins $branch]]
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $branch] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      puts [format "$prefix: %s hold %.1f ps, setup %.1f ps: buffer %s_%d at %s (%.1f ps of setup there)" \
+        $endpoint $hold $setup $prefix $inserted $branch $branch_setup]
+      incr inserted
+    }
+    puts "$prefix: pass $pass, [dict size $branches] branch buffers"
+  }
+  puts "$prefix: $inserted branch hold buffers"
+  return $inserted
+}
+eco_branch_hold_buffers eco_branch_hold 12 40 50 10 6
+report_worst_slack -max
+report_worst_slack -min
 
 # hold buffers where the clock split's arrivals leave hold short, to the ECO steps' 12 ps target,
 # with the 6 ps must-fix level of the other steps (flow/eco_top.tcl)

@@ -329,3 +329,15 @@ figures before and after.
      - 0
      - 4,243.7 um2
      - `Top route <top_route.rst>`_
+   * - ``phonolite_mac`` ninth try, clock split and last ECO step again
+     - ``92416ae``, flow ``09a33a4``
+     - GDS after two more ECO steps on the chain's result, a whole sign-off
+       run: port register skew passes, setup open at one table SRAM's read
+       address, goals open
+     - -23.0 ps (sign-off)
+     - -106.1 ps (sign-off)
+     - +5.7 ps (sign-off)
+     - 0
+     - 0
+     - 4,248.4 um2
+     - `Top route <top_route.rst>`_

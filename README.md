@@ -12,22 +12,26 @@ levels.
 
 ![Routed partition attribute_bank, sixth pass, signed off](runs/attribute_bank_route_sixth.png)
 
-![Routed top phonolite_mac, ninth try, before its ECO chain](runs/phonolite_mac_route_ninth.png)
+![Routed top phonolite_mac, ninth try, after its clock split and last ECO step](runs/phonolite_mac_route_ninth_eco.png)
 
 The design is **not signed off** as a whole. The partition `attribute_bank`
 is: its sixth pass (`make abstract-bank FLOW_CORES=10`, 50 min from its routed
 database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
 `signoff` run (27 checks passed, setup +5.5 ps, hold +4.8 ps). The top's
 latest try, the ninth, is built by `make eco-top` on the partition's views
-written as tables over the input transition, and its whole sign-off run
-(`runs/top_route.rst`) passed 26 checks, DRC, LVS, routing and hold in
-every mode among them, and failed two: setup at SS by 8.6 ps on 4
-endpoints (1.6 ps in `bist`) and port register skew, 64.1 ps against 44.4
-on 20 of 1,647 registers; the bench's write rate stays open. Flat timing
-of that try found no pin over the slew limit and hold met, and setup
--18.9 ps at SS. The eighth try, on the partition's scalar views, read
-setup +12.5 ps and hold +3.1 ps at sign-off after its last ECO step, but
-its run was cut off after the slack check and its database was replaced.
+written as tables over the input transition, with a clock split and a last
+ECO step after its ECO chain. Its whole sign-off run (`runs/top_route.rst`)
+passed 26 checks, DRC, LVS, routing and hold in every mode (+5.7 ps) among
+them. The clocks check failed on one item only: its pending row held
+nothing open, since port register skew now passes at every corner (38.1 ps
+at SS, 42.4 ps at FF against 44.4), and that row is removed. Setup at SS
+misses by 23.0 ps on 9 endpoints, 7 of them the read address of one table
+SRAM, and stays open in the pending list, as does the bench's write rate.
+Flat timing of that try found no pin over
+the slew limit and hold met, and setup -34.7 ps at SS. The eighth try, on
+the partition's scalar views, read setup +12.5 ps and hold +3.1 ps at
+sign-off after its last ECO step, but its run was cut off after the slack
+check and its database was replaced.
 The open items are listed in `signoff/pending` and below. The RTL is frozen at its
 content of commit 92416ae (specification, RTL freeze).
 
@@ -42,7 +46,7 @@ content of commit 92416ae (specification, RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 164,623 routed standard cells with tree and repair buffers (4 x 32,872 + 33,135), counted by the targets script | `runs/top_route.rst`, ninth try |
+| Placed cells | about 104,000 | 164,681 routed standard cells with tree and repair buffers (4 x 32,872 + 33,193), counted by the targets script | `runs/top_route.rst`, ninth try after its clock split |
 | Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
 | Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
@@ -50,31 +54,29 @@ content of commit 92416ae (specification, RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -8.6 ps in `func` on 4 endpoints, -1.6 ps in `bist` (open) | `runs/top_route.rst`, ninth try (flow d65a2bd) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+6.1 ps) | `runs/top_route.rst`, ninth try |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try |
-| Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try |
-| Port register skew, top | 44.4 ps | 64.1 ps at SS, 59.4 at TT, 58.3 at FF on 20 of 1,647 registers (open) | `runs/top_route.rst`, ninth try |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 599.3 ps at the top (open) and 590.7 ps in a partition; skew 153.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try |
-| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try |
-| Flat timing, both levels | no negative slack | setup -18.9 ps at SS in `func`, -11.7 ps in `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try |
+| Top setup WNS at SS | 0 | -23.0 ps in `func` and `bist` on 9 endpoints, 7 of them one table SRAM's read address (open) | `runs/top_route.rst`, ninth try after its clock split (flow 09a33a4) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps) | `runs/top_route.rst`, ninth try after its clock split |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try after its clock split |
+| Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try after its clock split |
+| Port register skew, top | 44.4 ps | 38.1 ps at SS, 40.0 at TT, 42.4 at FF | `runs/top_route.rst`, ninth try after its clock split |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.5 ps at the top and 591.2 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try after its clock split |
+| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try after its clock split |
+| Flat timing, both levels | no negative slack | setup -34.7 ps at SS in `func` and `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try after its clock split |
 
 ## What is open
 
-- Top setup at SS: -8.6 ps at sign-off in `func` on 4 endpoints (into
-  `u_release_queue/release_entry_valid[0]`), -1.6 ps in `bist`; flat
-  timing reads -18.9 ps and -11.7 ps (ninth try).
-- Top port register skew: 64.1 ps at SS against 44.4 on 20 of 1,647
-  registers. The tree step left 63 port registers beyond its tolerance on
-  a branch that is late as a whole (ninth try): one second-level tree
-  buffer drives 19 leaves and arrives 63.5 ps after its sibling
-  (`make probe-top-clock`); splitting its load is not yet tried.
-- `clk` insertion at the top 599.3 ps against 595, and skew over both
-  levels 153.5 ps against 100 (own targets, ninth try).
-- SRAM setup margin against 45 ps at the table: inputs -11.7 ps, outputs
-  -0.9 ps (own target, ninth try).
+- Top setup at SS: -23.0 ps at sign-off in `func` and `bist` on 9
+  endpoints, 7 of them the read address of `u_table_ram_0`, where the
+  setup path from `fetch_prim[1]` and the hold path from `fetch_valid`
+  share the three hold buffers at the pin; flat timing reads -34.7 ps. The
+  last ECO step now moves such hold delay off the shared segment onto the
+  hold path's own branch (`flow/eco_final.tcl`); that version had not
+  finished its sign-off run when this was written.
+- Skew over both levels, 146.5 ps against 100 (own target).
+- SRAM setup margin against 45 ps at the table: inputs -34.7 ps, outputs
+  -1.9 ps (own target).
 - The bench's write rate, 99% against 100%.
-- Placed cells, 164,623 routed standard cells against the plan's 104,000.
+- Placed cells, 164,681 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout; on this machine the top alone takes
   about seven hours from placement to its last ECO step, so a build is
