@@ -341,3 +341,14 @@ figures before and after.
      - 0
      - 4,248.4 um2
      - `Top route <top_route.rst>`_
+   * - ``phonolite_mac`` ninth try, last ECO step's second version
+     - ``92416ae``, flow ``1926193``
+     - GDS, a whole sign-off run: no check fails, setup open by 1.8 ps at
+       one endpoint, goals open
+     - -1.8 ps (sign-off)
+     - -1.8 ps (sign-off)
+     - +5.7 ps (sign-off)
+     - 0
+     - 0
+     - 4,248.2 um2
+     - `Top route <top_route.rst>`_

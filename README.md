@@ -20,18 +20,17 @@ database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
 `signoff` run (27 checks passed, setup +5.5 ps, hold +4.8 ps). The top's
 latest try, the ninth, is built by `make eco-top` on the partition's views
 written as tables over the input transition, with a clock split and a last
-ECO step after its ECO chain. Its whole sign-off run (`runs/top_route.rst`)
-passed 26 checks, DRC, LVS, routing and hold in every mode (+5.7 ps) among
-them. The clocks check failed on one item only: its pending row held
-nothing open, since port register skew now passes at every corner (38.1 ps
-at SS, 42.4 ps at FF against 44.4), and that row is removed. Setup at SS
-misses by 23.0 ps on 9 endpoints, 7 of them the read address of one table
-SRAM, and stays open in the pending list, as does the bench's write rate.
-Flat timing of that try found no pin over
-the slew limit and hold met, and setup -34.7 ps at SS. The eighth try, on
-the partition's scalar views, read setup +12.5 ps and hold +3.1 ps at
-sign-off after its last ECO step, but its run was cut off after the slack
-check and its database was replaced.
+ECO step after its ECO chain. Its latest whole sign-off run
+(`runs/top_route.rst`) failed no check: it passed 27, DRC, LVS, routing, clocks (port register
+skew 38.2 ps at SS, 42.5 ps at FF against 44.4) and hold in every mode
+(+5.7 ps) among them, and left two open (SIGNOFF OPEN, not signed off).
+Setup at SS misses by 1.8 ps at one endpoint, `u_fetch_pipeline/fetch_ready`
+from a table SRAM's read data, and stays open in the pending list, as does
+the bench's write rate. Flat timing was last run on the first version of
+that last step (setup -34.7 ps at SS, hold met, no pin over the slew limit).
+The eighth try, on the partition's scalar views, read setup +12.5 ps and hold
++3.1 ps at sign-off after its last ECO step, but its run was cut off after
+the slack check and its database was replaced.
 The open items are listed in `signoff/pending` and below. The RTL is frozen at its
 content of commit 92416ae (specification, RTL freeze).
 
@@ -46,7 +45,7 @@ content of commit 92416ae (specification, RTL freeze).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 164,681 routed standard cells with tree and repair buffers (4 x 32,872 + 33,193), counted by the targets script | `runs/top_route.rst`, ninth try after its clock split |
+| Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
 | Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
@@ -54,29 +53,26 @@ content of commit 92416ae (specification, RTL freeze).
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -23.0 ps in `func` and `bist` on 9 endpoints, 7 of them one table SRAM's read address (open) | `runs/top_route.rst`, ninth try after its clock split (flow 09a33a4) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps) | `runs/top_route.rst`, ninth try after its clock split |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try after its clock split |
+| Top setup WNS at SS | 0 | -1.8 ps in `func` and `bist` on 1 endpoint (open) | `runs/top_route.rst`, ninth try, last ECO step's second version (flow 1926193) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps) | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try after its clock split |
-| Port register skew, top | 44.4 ps | 38.1 ps at SS, 40.0 at TT, 42.4 at FF | `runs/top_route.rst`, ninth try after its clock split |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.5 ps at the top and 591.2 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try after its clock split |
-| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try after its clock split |
-| Flat timing, both levels | no negative slack | setup -34.7 ps at SS in `func` and `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try after its clock split |
+| Port register skew, top | 44.4 ps | 38.2 ps at SS, 40.1 at TT, 42.5 at FF | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.2 ps at the top and 590.9 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Flat timing, both levels | no negative slack | setup -34.7 ps at SS in `func` and `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit; not yet run on the last step's second version | `runs/top_route.rst`, ninth try after its clock split, last step's first version |
 
 ## What is open
 
-- Top setup at SS: -23.0 ps at sign-off in `func` and `bist` on 9
-  endpoints, 7 of them the read address of `u_table_ram_0`, where the
-  setup path from `fetch_prim[1]` and the hold path from `fetch_valid`
-  share the three hold buffers at the pin; flat timing reads -34.7 ps. The
-  last ECO step now moves such hold delay off the shared segment onto the
-  hold path's own branch (`flow/eco_final.tcl`); that version had not
-  finished its sign-off run when this was written.
+- Top setup at SS: -1.8 ps at sign-off in `func` and `bist` at
+  `u_fetch_pipeline/fetch_ready`, from `u_table_ram_0`'s read data through
+  an AO22x1 at 67 ps of slew, which the last step's slow-edge rule (over
+  100 ps) does not reach.
 - Skew over both levels, 146.5 ps against 100 (own target).
-- SRAM setup margin against 45 ps at the table: inputs -34.7 ps, outputs
-  -1.9 ps (own target).
+- SRAM setup margin against 45 ps at the table: inputs -7.0 ps, outputs
+  -1.8 ps (own target).
 - The bench's write rate, 99% against 100%.
-- Placed cells, 164,681 routed standard cells against the plan's 104,000.
+- Placed cells, 164,679 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout; on this machine the top alone takes
   about seven hours from placement to its last ECO step, so a build is
