@@ -69,6 +69,8 @@ content of commit 92416ae (specification, RTL freeze).
   an AO22x1 at 67 ps of slew, which the last step's slow-edge rule (over
   100 ps) does not reach.
 - Skew over both levels, 146.5 ps against 100 (own target).
+- Flat timing has not run on the final database (last run on the last
+  step's first version: setup -34.7 ps at SS).
 - SRAM setup margin against 45 ps at the table: inputs -7.0 ps, outputs
   -1.8 ps (own target).
 - The bench's write rate, 99% against 100%.
