@@ -26,8 +26,8 @@ skew 38.2 ps at SS, 42.5 ps at FF against 44.4) and hold in every mode
 (+5.7 ps) among them, and left two open (SIGNOFF OPEN, not signed off).
 Setup at SS misses by 1.8 ps at one endpoint, `u_fetch_pipeline/fetch_ready`
 from a table SRAM's read data, and stays open in the pending list, as does
-the bench's write rate. Flat timing was last run on the first version of
-that last step (setup -34.7 ps at SS, hold met, no pin over the slew limit).
+the bench's write rate. Flat timing of that database found no pin over the
+slew limit and hold met, and setup -7.0 ps at SS.
 The eighth try, on the partition's scalar views, read setup +12.5 ps and hold
 +3.1 ps at sign-off after its last ECO step, but its run was cut off after
 the slack check and its database was replaced.
@@ -60,7 +60,7 @@ content of commit 92416ae (specification, RTL freeze).
 | Port register skew, top | 44.4 ps | 38.2 ps at SS, 40.1 at TT, 42.5 at FF | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.2 ps at the top and 590.9 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Flat timing, both levels | no negative slack | setup -34.7 ps at SS in `func` and `bist` (open); hold met (+0.23 ps at FF); no pin over the slew limit; not yet run on the last step's second version | `runs/top_route.rst`, ninth try after its clock split, last step's first version |
+| Flat timing, both levels | no negative slack | setup -7.0 ps at SS in `func` and `bist` on 6 endpoints (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try, last ECO step's second version |
 
 ## What is open
 
@@ -69,8 +69,8 @@ content of commit 92416ae (specification, RTL freeze).
   an AO22x1 at 67 ps of slew, which the last step's slow-edge rule (over
   100 ps) does not reach.
 - Skew over both levels, 146.5 ps against 100 (own target).
-- Flat timing has not run on the final database (last run on the last
-  step's first version: setup -34.7 ps at SS).
+- Flat timing: setup -7.0 ps at SS at `u_table_ram_0/raddr_in[1]`, which
+  sign-off reads as met on the partition's views.
 - SRAM setup margin against 45 ps at the table: inputs -7.0 ps, outputs
   -1.8 ps (own target).
 - The bench's write rate, 99% against 100%.
