@@ -55,7 +55,9 @@
       "tb/reference_model.sv",
       "tb/phonolite_mac_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
@@ -69,6 +71,7 @@
       "+test=lifecycle",
       "+test=prim_rate",
       "+test=register",
+      "+test=ports",
       "+test=random +seed=1"
     ]
   },

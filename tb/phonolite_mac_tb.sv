@@ -2550,6 +2550,19 @@ module phonolite_mac_tb;
     $display("FIGURE register_access_cycles %0d", register_longest);
   endtask
 
+  // directed cases of the port ordering and rate rules, one file for each group of units
+  `include "port_cases_ingress.svh"
+  `include "port_cases_queue.svh"
+  `include "port_cases_write_rate.svh"
+
+  task automatic run_ports();
+    run_ports_ingress();
+    wait_idle();
+    run_ports_queue();
+    wait_idle();
+    run_ports_write_rate();
+  endtask
+
   // constrained random
   task automatic run_random();
     int rounds;
@@ -2693,6 +2706,14 @@ module phonolite_mac_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "ports") begin
+      run_ports();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "random") begin
       cycle_limit = 60000;
       run_random();
@@ -2703,7 +2724,7 @@ module phonolite_mac_tb;
   initial begin
     wait (run_ready);
     if (!(test_name inside {"workload", "collision", "bist", "reset_core", "reset_reg", "errors", "full_pool",
-                            "lifecycle", "prim_rate", "register", "random"})) begin
+                            "lifecycle", "prim_rate", "register", "ports", "random"})) begin
       fail($sformatf("unknown test '%s'", test_name));
       end_run();
     end
