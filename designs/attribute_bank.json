@@ -43,7 +43,9 @@
       "tb/reference_model.sv",
       "tb/phonolite_mac_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.bank_0",
@@ -58,6 +60,7 @@
       "+test=lifecycle",
       "+test=prim_rate",
       "+test=register",
+      "+test=ports",
       "+test=random +seed=1"
     ]
   },
