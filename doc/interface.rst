@@ -34,7 +34,9 @@ Clocks and resets
 are active low and asynchronous to every clock at the pin. Each is
 synchronized in its own domain, so a reset must stay asserted for at least
 three cycles of its clock while that clock runs. The outcome of each reset
-alone is given under `Resets`_.
+alone is given under `Resets`_. ``reg_clk`` may stop between register accesses
+while ``clk`` runs. The core goes on working, and accesses are served once
+``reg_clk`` runs again.
 
 Ports
 -----
@@ -264,7 +266,9 @@ block, and ``write_ready`` stays low until the grant.
 
 Written data becomes visible to fetches only through the primitive order
 (`Ordering`_). With no fetch in progress, ``write_ready`` stays high for a beat
-every cycle. Fetches take precedence over writes at each macro, so a fetch
+every cycle, except at 128 chunks for a meshlet that the allocator gave chunks
+outside their classes (Phonolite-MAC specification, Allocator). Such a
+meshlet's rows of one attribute all lie in one macro. Fetches take precedence over writes at each macro, so a fetch
 stream that reads one macro in every cycle holds writes to that macro back.
 
 Allocation port
@@ -286,7 +290,8 @@ uses vertices ``prim_vertex_0`` to ``prim_vertex_2`` of meshlet
 ``prim_meshlet``. A close transfer (``prim_close`` high) states that meshlet
 ``prim_meshlet`` will get no more primitives. A close must follow every
 primitive of its meshlet on this port. Primitives and closes are kept in
-order in a queue of 16 entries.
+order in a queue of 16 entries. With no write group outstanding and no fetch,
+the port takes a transfer every cycle.
 
 The queue head is written into the primitive table only when every write beat
 accepted before it has reached the SRAMs. Once a primitive's entry is written,
@@ -329,7 +334,8 @@ three references off the chunk counts. The rasterizer releases a primitive
 after the last fetch of it has been accepted. Releases wait in a queue of four
 entries and read the table when the fetch path leaves the primitive's table
 macro free. After a release has been accepted, primitive assembly may reuse
-its ID.
+its ID. With no write group outstanding and no fetch, the port takes a
+transfer every cycle.
 
 Ordering
 --------
@@ -343,7 +349,9 @@ Ordering
      - the primitive or close waits in the queue until the beat is in its SRAM
    * - a primitive, then a fetch of it while it is still in the queue
      - the fetch is held, with ``fetch_ready`` low, until the entry of the
-       last primitive of that ID accepted before the fetch is written
+       last primitive of that ID accepted before the fetch is written. If a
+       release of that ID accepted before the fetch has not yet read the
+       table, the fetch is not live.
    * - a primitive, then a release of it while it is still in the queue
      - the release is held until that entry is written
    * - a primitive and a fetch or release of its ID at the same edge
@@ -370,6 +378,8 @@ Ordering
        allocation, or at the same edge, is waited for.
    * - allocation, then a beat of that meshlet before the grant
      - the beat is held until the grant
+   * - close and the first beat of a write group of that meshlet at one edge
+     - the group counts as before the close and is written
    * - close, then a write group of that meshlet
      - the group writes nothing and sets ``WRITE_MESHLET``, unless an
        allocation of that index is waiting for its grant, in which case the
@@ -481,6 +491,8 @@ ignore writes.
      - read
      - bits 3:0 table macros 0 to 3, bits ``4+4b+m`` macro ``m`` of ``bank_b``
 
+Bits that the table does not name read 0 and ignore writes.
+
 Memory test
 -----------
 
@@ -490,7 +502,8 @@ operations a word) on all 20 macros in parallel. ``bist_done`` rises within
 start or a reset. ``bist_fail`` is high when any macro failed, and
 ``BIST_FAIL`` names the macros. ``bist_mode`` may change only while ``rst_n``
 is asserted. The test leaves the macros' contents undefined, so ``rst_n`` must
-be pulsed before functional use.
+be pulsed before functional use. With ``bist_mode`` high the register port
+answers once the table is cleared, and ``STATUS`` bit 0 reads 0.
 
 Scan
 ----
@@ -499,6 +512,8 @@ Scan
 both clocks are stopped. While it is high the register domain is clocked by
 ``clk``. ``scan_en`` selects shift, and ``scan_out`` is 0 while ``scan_en`` is
 0. Chains start at ``scan_in`` and end at ``scan_out`` of the same index.
+A register access while ``scan_mode`` is high runs on ``clk``, and ``reg_ack``
+is sampled nine ``clk`` edges after the edge that samples ``reg_req``.
 
 Resets
 ------
@@ -514,13 +529,22 @@ Resets
        writes in flight are lost. Every core ready is low.
    * - ``rst_n`` released
      - the table's live bits are cleared in 128 cycles, after which the core
-       readies rise and ``STATUS`` bit 0 is set. A transfer offered in the
-       first cycle after the release is accepted once ready rises.
+       readies rise and ``STATUS`` bit 0 is set. Counting the first edge that
+       samples ``rst_n`` high as edge 1, the readies are high from edge 131,
+       so the first transfer is accepted at edge 132 (133 if the reset
+       synchronizer resolves late). A transfer offered in the first cycle
+       after the release is accepted once ready rises.
    * - register access while the core is in reset or clearing the table
      - completes with ``reg_rdata`` 0xFFFFFFFF, and a write is ignored
    * - ``rst_n`` asserted during a register access
-     - the access completes with 0xFFFFFFFF. A write may have taken effect
-       before the reset, which then clears it.
+     - the access completes with 0xFFFFFFFF, or with its answer if the core
+       answered it before the reset. A write may have taken effect before the
+       reset, which then clears it.
+   * - register access just after the core readies rise
+     - an access whose ``reg_req`` is sampled at one of the first two
+       ``reg_clk`` edges after the readies rise (three if a synchronizer
+       resolves late) can still complete with 0xFFFFFFFF, with ``reg_ack``
+       sampled one ``reg_clk`` edge after the edge that samples ``reg_req``
    * - ``reg_rst_n`` asserted
      - the register domain is cleared, ``reg_ack``, ``bist_done`` and
        ``bist_fail`` are low and ``reg_req`` is ignored. An access in flight is

@@ -86,7 +86,7 @@ reason = "acknowledge toggle, core reset status and BIST result levels, each int
 scheme = "qualified"
 from = ["*answer_data*"]
 modes = ["func", "bist"]
-reason = "the read answer is written one clk cycle before the acknowledge toggles and held until the next access, and reg_rdata takes it only after the synchronized acknowledge matches the request"
+reason = "the read answer and the acknowledge toggle are loaded at the same clk edge, and the answer is held until the next access; reg_rdata takes it only at the reg_clk edge after the synchronized acknowledge has changed, two or more reg_clk cycles after launch"
 
 [[mutants.keep]]
 module = "clock_gate"

@@ -36,6 +36,11 @@ content of commit 92416ae (specification, RTL freeze).
 
 ## Targets
 
+Timing figures that rest on the SRAM macros' timing arcs are estimates and
+are marked so below. Both macros, `fakeram_256x128` and `fakeregfile_128x64`,
+have one Liberty view of the kit (0.7 V, 25 C), which is used at SS and FF
+under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
+
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, commit bf8992e |
@@ -46,21 +51,21 @@ content of commit 92416ae (specification, RTL freeze).
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Setup WNS at SS, partition | 0 | +5.5 ps | `runs/bank_route_sixth.rst` (flow a14c773) |
-| Hold WNS, partition | 0 | +4.8 ps | `runs/bank_route_sixth.rst` |
+| Setup WNS at SS, partition | 0 | +5.5 ps (estimate) | `runs/bank_route_sixth.rst` (flow a14c773) |
+| Hold WNS, partition | 0 | +4.8 ps (estimate) | `runs/bank_route_sixth.rst` |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
 | Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
-| Port register skew, partition | 44.4 ps | 20.5 ps | `runs/bank_route_fifth.rst` |
+| Port register skew, partition | 44.4 ps | 20.5 ps (estimate) | `runs/bank_route_fifth.rst` |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -1.8 ps in `func` and `bist` on 1 endpoint (open) | `runs/top_route.rst`, ninth try, last ECO step's second version (flow 1926193) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps) | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Top setup WNS at SS | 0 | -1.8 ps in `func` and `bist` on 1 endpoint (open, estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version (flow 1926193) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps, estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try after its clock split |
-| Port register skew, top | 44.4 ps | 38.2 ps at SS, 40.1 at TT, 42.5 at FF | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Port register skew, top | 44.4 ps | 38.2 ps at SS, 40.1 at TT, 42.5 at FF (estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.2 ps at the top and 590.9 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Flat timing, both levels | no negative slack | setup -7.0 ps at SS in `func` and `bist` on 6 endpoints (open); hold met (+0.23 ps at FF); no pin over the slew limit | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Flat timing, both levels | no negative slack | setup -7.0 ps at SS in `func` and `bist` on 6 endpoints (open); hold met (+0.23 ps at FF); no pin over the slew limit (timing figures estimates) | `runs/top_route.rst`, ninth try, last ECO step's second version |
 
 ## What is open
 
