@@ -167,17 +167,28 @@ group that has one for that macro, so writes to a macro stay in group order.
 The word is written in every cycle in which the macro has no read. A row with
 all four components enabled is written directly and a row with none is
 skipped. A row with some components enabled is read from the macro in a free
-cycle, the disabled components are taken from the stored word at the next
-edge, and the merged word is written in a later free cycle, so a partial row
-takes at least three macro cycles. A buffer is freed once none of its rows is
-waiting, picked or held in a write word, and each freed buffer sends one
-``write_credit`` pulse. Credits leave one per cycle, and a second credit in
-the same cycle is held in a count.
+cycle and written in the next one. In that write cycle the disabled
+components are taken from the old word, which the macro holds on its read
+data, and the next row is taken into the word. A partial row therefore takes
+two macro cycles. A read that takes the macro in the write cycle replaces the
+old word on the read data, and the row is then read again. A buffer is freed
+once none of its rows is waiting, picked or held in a write word, and each
+freed buffer sends one ``write_credit`` pulse. Credits leave one per cycle,
+and a second credit in the same cycle is held in a count.
+
+The merge puts a path from each macro's read data to its own write data, on
+which a multiplexer selected by the registered component mask comes ahead of
+the memory test multiplexer. After the macro's 218 ps from clock to read
+data, derated by 10%, its 50 ps of input setup and the clock uncertainty,
+about 570 ps remain for the two multiplexers, hold buffers and wire.
 
 A single group reaches its first macro write seven edges after the pin
 register samples its first beat, and its credit is high after nine edges with
-two rows per macro. The write port sustains a beat every cycle as long as the
-top returns each credit to the partition pin within about six edges.
+two full rows per macro, or ten with two partial rows. A group brings at most
+two rows to each macro of a bank, because a meshlet takes at most two chunks
+of 16 slots, so partial rows also keep pace with a beat every cycle. The write
+port sustains a beat every cycle as long as the top returns each credit to
+the partition pin within about six edges.
 
 Read path
 ~~~~~~~~~

@@ -20,19 +20,20 @@ module macro_port (
   output logic [127:0] macro_read_data
 );
 
+  // bit 1 is the macro write, and any state but empty enables the macro
   typedef enum logic [1:0] {
     WORD_EMPTY,
-    WORD_FETCH,
-    WORD_CAPTURE,
+    WORD_READ,
+    WORD_MERGE,
     WORD_FULL
   } word_state_t;
 
   word_state_t  word_state;
   logic [3:0]   word_mask;
   logic [127:0] write_word;
-  logic         word_fetch;
-  logic [3:0]   component_load;
-  logic [3:0]   component_clock;
+  (* keep *) logic [127:0] merged_word;
+  logic         word_read;
+  logic         word_clock;
 
   logic         macro_enable;
   logic         macro_write;
@@ -40,22 +41,23 @@ module macro_port (
   logic [127:0] macro_write_data;
 
   // write word handshake
-  assign port_written = !read_enable && word_state == WORD_FULL;
+  assign port_written = !read_enable && word_state[1];
   assign port_taken = drain_valid && (word_state == WORD_EMPTY || port_written);
   assign port_holding = word_state != WORD_EMPTY;
-  assign word_fetch = !read_enable && word_state == WORD_FETCH;
+  assign word_read = !read_enable && word_state == WORD_READ;
 
+  // a read that takes the macro in the merge cycle replaces the held old word, so the row is read again
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       word_state <= WORD_EMPTY;
     end else if (port_taken) begin
-      word_state <= &drain_mask ? WORD_FULL : WORD_FETCH;
+      word_state <= &drain_mask ? WORD_FULL : WORD_READ;
     end else if (port_written) begin
       word_state <= WORD_EMPTY;
-    end else if (word_fetch) begin
-      word_state <= WORD_CAPTURE;
-    end else if (word_state == WORD_CAPTURE) begin
-      word_state <= WORD_FULL;
+    end else if (word_read) begin
+      word_state <= WORD_MERGE;
+    end else if (word_state == WORD_MERGE) begin
+      word_state <= WORD_READ;
     end
   end
 
@@ -66,36 +68,30 @@ module macro_port (
     end
   end
 
-  // a partial row takes its disabled components from the stored word
+  clock_gate u_word_gate (
+    .clock      (clock),
+    .enable     (port_taken),
+    .test_enable(scan_en),
+    .gated_clock(word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    write_word <= drain_data;
+  end
+
+  // disabled components from the old word, which the macro holds since the read cycle
+  // The merged word is a kept net, so that synthesis leaves the test
+  // multiplexer, and the late bist_mode tree with it, last on the write data.
   for (genvar c = 0; c < 4; c++) begin : gen_component
-    logic [31:0] word_component;
-
-    assign component_load[c] = port_taken || (word_state == WORD_CAPTURE && !word_mask[c]);
-
-    clock_gate u_word_gate (
-      .clock      (clock),
-      .enable     (component_load[c]),
-      .test_enable(scan_en),
-      .gated_clock(component_clock[c])
-    );
-
-    always_ff @(posedge component_clock[c]) begin
-      if (word_state == WORD_CAPTURE) begin
-        word_component <= macro_read_data[32*c+:32];
-      end else begin
-        word_component <= drain_data[32*c+:32];
-      end
-    end
-
-    assign write_word[32*c+:32] = word_component;
+    assign merged_word[32*c+:32] = word_mask[c] ? write_word[32*c+:32] : macro_read_data[32*c+:32];
   end
 
   // macro pins: read, then test, then write word
   always_comb begin
-    macro_enable = word_state == WORD_FULL || word_state == WORD_FETCH;
-    macro_write = word_state == WORD_FULL;
+    macro_enable = word_state != WORD_EMPTY;
+    macro_write = word_state[1];
     macro_address = word_address;
-    macro_write_data = write_word;
+    macro_write_data = merged_word;
     if (bist_mode) begin
       macro_enable = bist_enable;
       macro_write = bist_write;
