@@ -14,11 +14,17 @@ SCAN_SIM_ODB_NETLIST ?= $(CHECKS_SIM_DIR)/odb_netlist.v
 
 SCAN_SIM_TIMEOUT ?= 600
 XCHECK_TIMEOUT ?= 300
+UNIT_TIMEOUT ?= 120
+UNIT_SEED ?= 1
+
+# the RTL and work folder of the unit test
+UNIT_RTL ?= rtl
+UNIT_WORK ?= $(CHECKS_SIM_DIR)/unit
 
 SCAN_SIM_DEMO_CHAIN ?= 3
 SCAN_SIM_DEMO_POSITION ?= 100
 
-.PHONY: scan-sim scan-sim-demo scan-sim-odb-netlist xcheck xcheck-demo
+.PHONY: scan-sim scan-sim-demo scan-sim-odb-netlist xcheck xcheck-demo unit
 
 $(CHECKS_SIM_CELLS): scripts/scan_sim/cell_models.py
 	mkdir -p $(@D)
@@ -66,3 +72,23 @@ xcheck-demo: $(CHECKS_SIM_CELLS)
 	cat $(CHECKS_SIM_DIR)/xcheck_demo/result.txt
 	grep -q "^X: bist_done = x" $(CHECKS_SIM_DIR)/xcheck_demo/result.txt
 	@echo "xcheck-demo: the check failed on bist_done as expected"
+
+# register port alone, with a synchronizer model that resolves a level moving near the edge one edge late at random
+unit:
+	rm -rf $(UNIT_WORK)
+	mkdir -p $(UNIT_WORK)
+	for input in $(UNIT_RTL)/register_port.sv tb/register_port_tb.sv; do \
+	  test -s $$input || { echo "unit: missing input $$input"; echo "unit: FAIL"; exit 1; }; \
+	done
+	iverilog -g2012 -o $(UNIT_WORK)/register_port.vvp -s register_port_tb $(UNIT_RTL)/register_port.sv tb/register_port_tb.sv \
+	  > $(UNIT_WORK)/compile.log 2>&1 || { cat $(UNIT_WORK)/compile.log; echo "unit: iverilog failed"; echo "unit: FAIL"; exit 1; }
+	timeout $(UNIT_TIMEOUT) vvp -n $(UNIT_WORK)/register_port.vvp +seed=$(UNIT_SEED) > $(UNIT_WORK)/sim.log 2>&1; \
+	code=$$?; \
+	grep -E "^(error|register_port_tb)|VVP|ERROR" $(UNIT_WORK)/sim.log; \
+	[ $$code -ne 124 ] || { echo "unit: timed out after $(UNIT_TIMEOUT) s"; echo "unit: FAIL"; exit 1; }; \
+	[ $$code -eq 0 ] || { echo "unit: vvp returned $$code"; echo "unit: FAIL"; exit 1; }; \
+	if grep -q -E "^error|VVP|ERROR" $(UNIT_WORK)/sim.log || ! grep -q "^register_port_tb: PASS" $(UNIT_WORK)/sim.log; then \
+	  echo "unit: FAIL"; exit 1; \
+	fi
+	@echo "unit: PASS"
+
