@@ -42,6 +42,7 @@ model:
 ci: lock bench early
 	$(MAKE) check-floorplan FLOW_CHECK_LEVELS=attribute_bank
 	$(MAKE) xcheck xcheck-demo
+	$(MAKE) unit unit-demo
 
 # both levels to GDS, a whole sign-off run of each and the project's own checks
 # every step runs however an earlier one ends, and the target fails if any of them failed

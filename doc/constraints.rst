@@ -323,13 +323,19 @@ asynchronous there.
      - register domain
      - ``u_register_port.u_bist_done_sync``
      - synchronizer
-   * - ``bist_fail_any``
+   * - ``bist_fail_result``
      - ``clk``
      - register domain
-     - ``u_register_port.u_bist_fail_sync``
-     - synchronizer
+     - ``bist_fail`` pin register, enabled by the synchronized ``bist_done``
+     - qualified
    * - ``answer_data``
      - ``clk``
      - register domain
      - ``reg_rdata``, enabled by the synchronized acknowledge toggle
      - qualified
+
+``bist_fail_result`` is written one ``clk`` cycle after the controller's
+``bist_done`` rises and has no reset, so neither a start nor ``rst_n`` changes
+it before the next test ends. The register domain takes it only at the edge
+that raises the ``bist_done`` pin, at least two ``reg_clk`` cycles after that
+rise.

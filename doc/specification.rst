@@ -409,9 +409,20 @@ so the fall is never taken for a new request.
 ``bist_start`` is synchronized into ``clk`` and its rising edge is detected
 there. An edge that reaches the core during ``rst_n`` is ignored, and a level
 held high through ``rst_n`` is not a new edge. A start is ignored while the
-test runs or while ``bist_mode`` is low. The ``bist_done`` and ``bist_fail``
-pins come from synchronizers into the register domain, cleared by
-``reg_rst_n``.
+test runs or while ``bist_mode`` is low.
+
+The controller's ``bist_done`` reaches its pin through a two-flop synchronizer
+and a pin register, so the pin moves at the third ``reg_clk`` edge after it
+(the fourth if the synchronizer resolves late). ``bist_fail`` has no synchronizer
+of its own. One ``clk`` cycle after ``bist_done`` rises, the core copies
+``bist_fail_any`` into ``bist_fail_result``, which has no reset and is held
+until the next test ends. The ``bist_fail`` pin register takes it only at the
+edge that raises the ``bist_done`` pin and is cleared with that pin, so
+``bist_fail`` is low while ``bist_done`` is low and gives the result of the
+finished test whenever ``bist_done`` is high. A new start or ``rst_n`` lowers
+both pins together, and the next result appears with the next rise of
+``bist_done``. ``reg_rst_n`` clears both pins, and after it they show the
+core's result again as the synchronized ``bist_done`` rises.
 
 BIST controller
 ---------------
@@ -421,8 +432,8 @@ words and ten operations a word, 2,560 cycles, and starts the partitions with
 one pulse. The partitions' done flags are read only after the table test has
 ended, which avoids a stale done from an earlier run. Bits 19:4 of the result
 are the partitions' fail flags, and bits 3:0 are sticky flags cleared at the
-start. From the ``bist_start`` pin edge to the ``bist_done`` pin takes 2,588
-``clk`` cycles in the unit test of the controller, against the limit of 3,000.
+start. From the ``bist_start`` pin edge to the ``bist_done`` pin takes 2,597
+``clk`` cycles in the testbench's ``bist`` run, against the limit of 3,000.
 
 
 Clocks, resets and modes

@@ -20,6 +20,8 @@ of bank ``v[1:0]`` for chunks of 16 slots or more.
        responses
    * - ``tb/phonolite_mac_tb.sv``
      - clocks, port drivers, monitors, checks and the runs
+   * - ``tb/register_port_tb.sv``
+     - unit test of ``register_port`` and the synchronizer model it runs with
 
 The bench also uses ``macro_fault_pkg`` from the behavioural macro models to
 plant stuck bits for the memory test.
@@ -129,6 +131,42 @@ Runs
 
 ``+trace`` prints every transfer, response and register access.
 
+Register port unit test
+-----------------------
+
+The bench is a zero-delay simulation, so ``bist_done`` and ``bist_fail`` cross
+into the register domain at one edge there. The crossing of the BIST result is
+therefore tested on ``register_port`` alone, in Icarus Verilog, with a model of
+``bit_synchronizer`` compiled in place of the RTL one. When the model's input
+has moved less than one ``clk`` period (888 ps, the maximum delay between the
+clocks) before an edge, the first stage takes the new level or, at random,
+keeps the old one for one more edge. An unknown input resolves to 0 or 1.
+
+The unit test drives the core inputs as the BIST controller does. A start
+lowers ``bist_done`` and clears the fail flags, and a partition raises its last
+fail flag one edge before ``bist_done`` rises. There are 300 marches of 100 to
+300 cycles, far shorter than March C- but longer than the crossing, which
+pass, fail early or fail on the last read. In half of them ``bist_done``
+rises at the last ``clk`` edge before a ``reg_clk`` edge, and one in twenty is
+cut short by ``rst_n``. A march is followed by a wait long enough to read the
+result, by a new start within 30 cycles, or by ``rst_n``, and ``reg_rst_n`` is
+pulsed at random. At every ``reg_clk`` edge the unit test checks that:
+
+* neither pin is unknown,
+* both pins are low after an edge in ``reg_rst_n``,
+* while ``bist_done`` is high, ``bist_fail`` equals the result of the latest
+  finished test,
+* the pins follow the controller's done within the bound below.
+
+It prints ``register_port_tb: PASS`` when no check failed and at least 20
+failing and 20 passing results were shown at the pins. ``make unit`` runs it
+with seed 1 and fails on a failed check, an unknown, a missing file or a
+time-out of 120 s. ``make unit-demo`` copies the RTL to
+``build/checks_sim/unit_demo``, gives ``bist_done`` and ``bist_fail_any`` a
+synchronizer each straight to their pins, and passes only if the unit test
+then fails with ``bist_done`` high and ``bist_fail`` low ahead of a failing
+result.
+
 Bounds
 ------
 
@@ -178,7 +216,11 @@ The interface gives no figure for the following. The bench uses these.
        macro cycle that the other groups need
    * - BIST pins after ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - two synchronizer stages and the output register, doubled
+     - the reset and done synchronizers and the pin register, five edges,
+       with one late edge for each synchronizer and one for the release
+   * - BIST pins after the controller's done moves, in the register port unit test
+     - 10 ``reg_clk`` edges
+     - three edges, one late edge and room for the phase of ``reg_clk``
    * - core state seen by the register port
      - 4 ``reg_clk`` cycles
      - an access that starts this soon after the core leaves reset may still
@@ -233,6 +275,12 @@ release, because ``release_ready`` stays low during the preceding fetch stream,
 so the case passes without exercising the wait at the queue head. Two chunks of
 that case's meshlet then stay allocated until reset, which the model predicts
 as well.
+
+The register port unit test models late resolution only in the synchronizers.
+The flop that takes ``bist_fail_result`` is simulated as an ordinary register,
+so the test shows the edge at which the result is taken but not its margin to
+the last change of the result. That margin rests on the maximum delay between
+the clocks (Phonolite-MAC timing constraints, Timing exceptions).
 
 The model accepts, for a held fetch, only data written up to the fetch's
 accepting edge, while the interface allows the data stored when the fetch

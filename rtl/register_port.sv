@@ -49,6 +49,7 @@ module register_port #(
 
   logic        acknowledge_synced;
   logic        core_blocked_synced;
+  logic        bist_done_synced;
 
   logic [2:0]  address_select;
   logic        toggles_agree;
@@ -74,6 +75,8 @@ module register_port #(
   logic [31:0] read_value;
   logic [31:0] answer_data;
   logic        bist_fail_any;
+  logic        bist_done_previous;
+  logic        bist_fail_result;
   logic        bist_start_previous;
 
   // crossings into the core domain
@@ -119,15 +122,26 @@ module register_port #(
     .clock   (reg_clock),
     .reset_n (reg_reset_n),
     .data_in (bist_done),
-    .data_out(bist_done_pin)
+    .data_out(bist_done_synced)
   );
 
-  bit_synchronizer u_bist_fail_sync (
-    .clock   (reg_clock),
-    .reset_n (reg_reset_n),
-    .data_in (bist_fail_any),
-    .data_out(bist_fail_pin)
-  );
+  // bist result pins
+  // bist_fail_result crosses without a synchronizer and is taken once, at the
+  // edge that raises bist_done_pin. It settles one clk cycle after the core's
+  // done rises, long before the done synchronizer can pass the rise.
+  always_ff @(posedge reg_clock) begin
+    if (!reg_reset_n) begin
+      bist_done_pin <= 1'b0;
+      bist_fail_pin <= 1'b0;
+    end else begin
+      bist_done_pin <= bist_done_synced;
+      if (!bist_done_synced) begin
+        bist_fail_pin <= 1'b0;
+      end else if (!bist_done_pin) begin
+        bist_fail_pin <= bist_fail_result;
+      end
+    end
+  end
 
   // address decode
   assign address_select = reg_addr[15:5] == 11'd0 ? reg_addr[4:2] : SELECT_UNMAPPED;
@@ -267,6 +281,23 @@ module register_port #(
     end else begin
       error_flags   <= (error_flags & ~error_clear) | error_set;
       bist_fail_any <= |bist_fail_vector;
+    end
+  end
+
+  // result for the pins
+  // Written only at the rise of the core's done, and with no reset, so that neither
+  // a start nor rst_n can move it while the register domain may still take it.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      bist_done_previous <= 1'b0;
+    end else begin
+      bist_done_previous <= bist_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bist_done && !bist_done_previous) begin
+      bist_fail_result <= bist_fail_any;
     end
   end
 

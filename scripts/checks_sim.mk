@@ -17,14 +17,14 @@ XCHECK_TIMEOUT ?= 300
 UNIT_TIMEOUT ?= 120
 UNIT_SEED ?= 1
 
-# the RTL and work folder of the unit test
+# the RTL and work folder of the unit test, which unit-demo points at its broken copy
 UNIT_RTL ?= rtl
 UNIT_WORK ?= $(CHECKS_SIM_DIR)/unit
 
 SCAN_SIM_DEMO_CHAIN ?= 3
 SCAN_SIM_DEMO_POSITION ?= 100
 
-.PHONY: scan-sim scan-sim-demo scan-sim-odb-netlist xcheck xcheck-demo unit
+.PHONY: scan-sim scan-sim-demo scan-sim-odb-netlist xcheck xcheck-demo unit unit-demo
 
 $(CHECKS_SIM_CELLS): scripts/scan_sim/cell_models.py
 	mkdir -p $(@D)
@@ -92,3 +92,20 @@ unit:
 	fi
 	@echo "unit: PASS"
 
+# a scratch copy of the RTL in which bist_done and bist_fail_any reach their pins through a synchronizer each
+unit-demo:
+	rm -rf $(CHECKS_SIM_DIR)/unit_demo
+	mkdir -p $(CHECKS_SIM_DIR)/unit_demo
+	cp -r rtl $(CHECKS_SIM_DIR)/unit_demo/rtl
+	sed -i -e '/^ *bist_\(done\|fail\)_pin *<=/d' \
+	  -e '/^  \/\/ bist result pins$$/a\  assign bist_done_pin = bist_done_synced;\n  bit_synchronizer u_bist_fail_sync (.clock(reg_clock), .reset_n(reg_reset_n), .data_in(bist_fail_any), .data_out(bist_fail_pin));' \
+	  $(CHECKS_SIM_DIR)/unit_demo/rtl/register_port.sv
+	test "$$(diff rtl/register_port.sv $(CHECKS_SIM_DIR)/unit_demo/rtl/register_port.sv | grep -c '^<')" = 5
+	test "$$(diff rtl/register_port.sv $(CHECKS_SIM_DIR)/unit_demo/rtl/register_port.sv | grep -c '^>')" = 2
+	if $(MAKE) --no-print-directory unit UNIT_RTL=$(CHECKS_SIM_DIR)/unit_demo/rtl UNIT_WORK=$(CHECKS_SIM_DIR)/unit_demo/run \
+	    > $(CHECKS_SIM_DIR)/unit_demo/result.txt 2>&1; then \
+	  cat $(CHECKS_SIM_DIR)/unit_demo/result.txt; echo "unit-demo: the separate synchronizers passed"; exit 1; fi
+	cat $(CHECKS_SIM_DIR)/unit_demo/result.txt
+	grep -q "^error: .*bist_done 1 with bist_fail 0, final result 1" $(CHECKS_SIM_DIR)/unit_demo/result.txt
+	grep -q "^unit: FAIL" $(CHECKS_SIM_DIR)/unit_demo/result.txt
+	@echo "unit-demo: the unit test failed on the separate synchronizers as expected"

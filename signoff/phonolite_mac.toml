@@ -78,9 +78,15 @@ reason = "address decode and clear mask are held from the request toggle until t
 # register port, clk to reg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["*acknowledge_toggle", "*core_blocked", "*u_bist_controller*bist_done*", "*bist_fail_any"]
+from = ["*acknowledge_toggle", "*core_blocked", "*u_bist_controller*bist_done*"]
 modes = ["func", "bist"]
-reason = "acknowledge toggle, core reset status and BIST result levels, each into its own two-flop synchronizer"
+reason = "acknowledge toggle, core reset status and the BIST done level, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*bist_fail_result"]
+modes = ["func", "bist"]
+reason = "the BIST result is written one clk cycle after bist_done rises and held, with no reset, until the next test ends, and the bist_fail pin register takes it only at the edge that raises the bist_done pin from the synchronized done, at least two reg_clk cycles after the rise"
 
 [[crossing]]
 scheme = "qualified"
