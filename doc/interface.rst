@@ -499,8 +499,8 @@ Memory test
 With ``bist_mode`` high, a rising edge of ``bist_start`` runs March C- (ten
 operations a word) on all 20 macros in parallel. ``bist_done`` rises within
 3,000 ``clk`` cycles of the ``bist_start`` edge and stays high until the next
-start or a reset. ``bist_fail`` is high when any macro failed, and
-``BIST_FAIL`` names the macros. ``bist_mode`` may change only while ``rst_n``
+start or a reset. ``bist_fail`` rises and falls with ``bist_done`` and is
+high while it is high if any macro failed. ``BIST_FAIL`` names the macros. ``bist_mode`` may change only while ``rst_n``
 is asserted. The test leaves the macros' contents undefined, so ``rst_n`` must
 be pulsed before functional use. With ``bist_mode`` high the register port
 answers once the table is cleared, and ``STATUS`` bit 0 reads 0.

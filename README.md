@@ -104,6 +104,7 @@ Debian package `rumur`.
 | `make early` (CI) | `signoff run --early` on the placed partition and the synthesized top |
 | `make check-floorplan` (CI) | floorplan and scan targets of the placed design |
 | `make xcheck` (CI) | four-state simulation of the RTL, no control output unknown after reset |
+| `make unit` (CI) | unit test of the register port's BIST result pins, with a synchronizer that can resolve a cycle late |
 | `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
 | `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database and once more on its result |
 | `make route-top`, `make eco-top` | the top on the partition's views, to GDS and through the ECO stage |
