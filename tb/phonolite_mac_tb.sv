@@ -615,6 +615,9 @@ module phonolite_mac_tb;
       if (trace) $display("trace %0d live %0d", cycle, fetch_live_prim);
     end
 
+    // a close counts as accepted before an allocation at the same edge
+    if (prim_fired && prim_close) model.close(prim_meshlet, cycle);
+
     if (alloc_fired) begin
       model.allocate(alloc_meshlet, alloc_vertices);
       alloc_accept_at[int'(alloc_accepted)] = cycle;
@@ -624,9 +627,7 @@ module phonolite_mac_tb;
     end
 
     if (prim_fired) begin
-      if (prim_close) begin
-        model.close(prim_meshlet);
-      end else begin
+      if (!prim_close) begin
         model.record_primitive(prim_id, prim_meshlet, prim_vertex_0, prim_vertex_1, prim_vertex_2, cycle);
         reported_live[prim_id] = 0;
         if (!model.is_live(prim_id)) id_busy[prim_id] = 0;

@@ -149,6 +149,8 @@ package phonolite_mac_reference;
 
   class reference_model;
     meshlet_generation current[32];
+    meshlet_generation last_closed[32];
+    longint            close_cycle[32];
     meshlet_generation generations[$];
     primitive_entry    entries[1024];
     component_history  history[longint];
@@ -180,6 +182,8 @@ package phonolite_mac_reference;
 
     function void reset();
       foreach (current[index]) current[index] = null;
+      foreach (last_closed[index]) last_closed[index] = null;
+      foreach (close_cycle[index]) close_cycle[index] = -1;
       foreach (entries[id]) entries[id] = null;
       generations.delete();
       history.delete();
@@ -225,8 +229,10 @@ package phonolite_mac_reference;
       end
     endfunction
 
+    // a group that starts at the edge of an allocation belongs to it, even to one that is dropped
     function void allocate(int meshlet, int vertices);
       meshlet_generation generation;
+      close_cycle[meshlet] = -1;
       if (vertices == 0 || vertices > 32) begin
         flag(ALLOC_VERTICES);
         return;
@@ -250,6 +256,7 @@ package phonolite_mac_reference;
         group_meshlet = meshlet;
         group_attr = attr;
         group_generation = is_open(meshlet) ? current[meshlet] : null;
+        if (group_generation == null && close_cycle[meshlet] == cycle) group_generation = last_closed[meshlet];
         if (group_generation == null) flag(WRITE_MESHLET);
         if (comp != 0) begin
           flag(WRITE_ORDER);
@@ -306,11 +313,14 @@ package phonolite_mac_reference;
       live_expected.push_back(id);
     endfunction
 
-    function void close(int meshlet);
+    // a group whose first beat is accepted at the edge of the close still belongs to the closed use
+    function void close(int meshlet, longint cycle);
       if (!is_open(meshlet)) begin
         flag(PRIM_MESHLET);
         return;
       end
+      last_closed[meshlet] = current[meshlet];
+      close_cycle[meshlet] = cycle;
       current[meshlet].closed = 1;
       current[meshlet].settle();
       current[meshlet] = null;
