@@ -297,21 +297,36 @@ error on a first beat starts a group of that beat's own meshlet and attribute
 with every lane masked. Every group goes to all four banks and takes a credit
 in each, including groups that write nothing.
 
-A beat is held for its grant only if an allocation of its meshlet was already
-waiting when the beat was accepted. A beat accepted in the same cycle as its
-allocation counts as after it. While a new allocation of index ``m`` waits, a
-beat of ``m`` belongs to the new use, so dispatch must send every beat of a use
-before its close. After the first beat of such a group ``write_ready`` drops
-for one cycle.
+A group belongs to the newest use of its meshlet at the edge that accepts its
+first beat. An allocation accepted at that edge counts as before the beat, and
+a close accepted at that edge counts as after it. A group that is not held for
+a grant is written if its meshlet was open at its first beat's edge and no
+close of it had been accepted at an earlier edge. Otherwise it writes nothing
+and sets ``WRITE_MESHLET``. A group whose first beat is accepted at the edge of
+its meshlet's close is therefore written, and the close waits for it in the
+primitive queue.
+
+The first beat is held in the beat register while an allocation of its meshlet
+waits for its grant, unless a close of that allocation was accepted at an
+earlier edge. A held group is written once the grant is made, even if a close
+of the new use is accepted while it waits. If the allocation is dropped
+instead, the group is judged at its release, one cycle after its edge, like a
+group that was not held.
+
+After the first beat of a group whose meshlet has an allocation waiting, or
+accepted at the same edge, ``write_ready`` drops for one cycle, and it stays
+low while the beat is held. The comparison with an allocation at the same edge
+is a path from the allocation pins to the ``write_ready`` register.
 
 The ingress counts the groups started and, for each bank, the groups drained
 (credits returned). These counts give the primitive queue its ordering rule.
 
 The meshlet table is read through one-hot select registers in the allocator,
-and the vertex count reaches the ingress as full quads and tail lanes. The lane
-range check is registered, so ``WRITE_LANE`` is set one cycle after
-``WRITE_ORDER`` and ``WRITE_MESHLET`` of the same beat. The top holds 3,973
-scan flops at 32 chunks, 53 of them in the register domain.
+which give the write-side open bit (see `Allocator`_) and the vertex count as
+full quads and tail lanes. The lane range check is registered, so
+``WRITE_LANE`` is set one cycle after ``WRITE_ORDER`` and ``WRITE_MESHLET`` of
+the same beat. The top holds 3,973 scan flops at 32 chunks, 53 of them in the
+register domain.
 
 Allocator
 ---------
@@ -325,10 +340,20 @@ and only while enough chunks are free for a meshlet of 32 vertices.
 ``free_chunk_count`` follows the free map two cycles late. The allocated bit
 of a chunk is the inverse of its free bit.
 
-A close that has been accepted but has not taken effect is not stored in the
-allocator. It asks the primitive queue whether a close of the waiting index is
-in the queue's port register or entries, and holds the allocation until there
-is none.
+Each index also has a write-side open bit for the ingress. It is set with the
+grant and cleared at the edge after a close of the index is accepted, when the
+close is in the primitive queue's port register. A use whose close is accepted
+before its grant is granted with the bit clear.
+
+Closes that have been accepted but have not taken effect are not stored in the
+allocator. For the waiting allocation the primitive queue reports whether a
+close of its index, and whether any entry of its index, accepted before the
+allocation is queued. An allocation of an open index with no such close is
+dropped with ``ALLOC_OPEN``. Any other allocation is granted once its index is
+not open and no such entry is left, so a stray close or primitive of the old
+use is dropped with ``PRIM_MESHLET`` before the grant. The entry lookup is
+registered, so the first chunk is granted at the second edge after the
+allocation is accepted at the earliest.
 
 Primitive queue
 ---------------
@@ -337,9 +362,21 @@ The queue holds 16 entries in order, each a primitive or a close. The head
 leaves the queue when every write group started at or before the edge that
 accepted it has drained in all four banks, so a primitive accepted inside a
 group waits for the whole group. A head primitive also waits while a release
-of its ID that was accepted before it is pending. A head whose meshlet is not
-open waits if an allocation of that index is in the allocation register, and
-is otherwise dropped with ``PRIM_MESHLET``.
+of its ID that was accepted before it is pending.
+
+Each entry is marked when an allocation arrives, so that the queue knows
+which entries were accepted before the waiting allocation. Every entry queued
+at the allocation's edge and a close accepted at that edge belong to the old
+use of the index. A primitive accepted at that edge and every later entry
+belong to the new use. A head of the old use is judged against the meshlet
+table as it stands and is dropped with ``PRIM_MESHLET`` if its meshlet is not
+open. A head of the new use whose meshlet is not open waits for the grant.
+
+When the close of an index's previous use, the allocation of that index and
+the first beat of a group of it are accepted at one edge, the group belongs
+to the new use and is held for the grant, which waits for the close. The
+close therefore does not wait for that group, and every other entry accepted
+at that edge does.
 
 A head primitive is translated to three slots and written into the table. In
 the same cycle its three increments go to the reference counter. A close

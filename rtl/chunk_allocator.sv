@@ -16,8 +16,14 @@ module chunk_allocator #(
 
   output logic                  alloc_pending,
   output logic [4:0]            alloc_pending_meshlet,
+  output logic                  alloc_pending_new,
   output logic                  alloc_pending_open,
+  output logic                  alloc_pending_closed,
+  output logic                  alloc_granted,
   input  logic                  close_pending,
+  input  logic                  index_queued,
+  input  logic                  close_accepted,
+  input  logic [4:0]            close_accepted_meshlet,
 
   input  logic                  write_lookup_load,
   input  logic [4:0]            write_lookup_meshlet,
@@ -48,6 +54,7 @@ module chunk_allocator #(
   logic [NUM_CHUNKS-1:0] free_map;
 
   logic [31:0]          meshlet_open;
+  logic [31:0]          meshlet_writable;
   logic [5:0]           meshlet_vertices [32];
   logic [LIST_BITS-1:0] meshlet_chunks [32];
   logic [7:0]           meshlet_full_quads [32];
@@ -56,6 +63,8 @@ module chunk_allocator #(
   logic [31:0]          chunk_select_n;
 
   logic                  pending_valid;
+  logic                  pending_new;
+  logic                  pending_closed;
   logic [4:0]            pending_meshlet;
   logic [5:0]            pending_vertices;
   logic [INDEX_BITS-1:0] grant_index;
@@ -65,6 +74,7 @@ module chunk_allocator #(
   logic                  vertices_bad;
   logic                  index_busy;
   logic                  index_waits;
+  logic                  pending_close_accepted;
   logic                  grant_step;
   logic                  grant_last;
   logic [INDEX_BITS-1:0] last_index;
@@ -128,7 +138,7 @@ module chunk_allocator #(
     write_lookup_tail_lanes = '0;
     write_lookup_chunks     = '0;
     for (int m = 0; m < 32; m++) begin
-      write_lookup_open       = write_lookup_open | (range_select[m] & meshlet_open[m]);
+      write_lookup_open       = write_lookup_open | (range_select[m] & meshlet_writable[m]);
       write_lookup_full_quads = write_lookup_full_quads | ({8{range_select[m]}} & meshlet_full_quads[m]);
       write_lookup_tail_lanes = write_lookup_tail_lanes | ({3{range_select[m]}} & meshlet_tail_lanes[m]);
       write_lookup_chunks     = write_lookup_chunks | ({LIST_BITS{!chunk_select_n[m]}} & meshlet_chunks[m]);
@@ -141,16 +151,23 @@ module chunk_allocator #(
 
   assign alloc_pending         = pending_valid;
   assign alloc_pending_meshlet = pending_meshlet;
+  assign alloc_pending_new     = pending_new;
   assign alloc_pending_open    = index_busy;
+  assign alloc_pending_closed  = pending_closed;
+  assign alloc_granted         = granted[0] && !pending_valid;
   assign chunk_allocated       = ~free_map;
 
   // allocation register
+  // The queue's entries of the index accepted before the allocation belong to
+  // the old use, so the grant waits until they have left. That lookup is
+  // registered, which keeps it off the grant path and holds the grant for the
+  // cycle after acceptance.
   assign accept       = alloc_valid && alloc_ready;
   assign vertices_bad = pending_vertices == 6'd0 || pending_vertices > 6'd32;
   assign index_busy   = meshlet_open[pending_meshlet];
   assign index_waits  = index_busy && close_pending;
   assign last_index   = INDEX_BITS'((pending_vertices - 6'd1) >> SIZE_BITS);
-  assign grant_step   = pending_valid && !vertices_bad && !index_busy && any_found;
+  assign grant_step   = pending_valid && !pending_new && !vertices_bad && !index_busy && !index_queued && any_found;
   assign grant_last   = grant_step && grant_index == last_index;
 
   always_ff @(posedge clk) begin
@@ -172,6 +189,26 @@ module chunk_allocator #(
     if (accept) begin
       pending_meshlet  <= alloc_meshlet;
       pending_vertices <= alloc_vertices;
+    end
+  end
+
+  // close of the waiting use
+  // The queue shows a close one edge after its acceptance. A close shown in
+  // the cycle after the allocation was accepted at the same edge and belongs
+  // to the old use.
+  assign pending_close_accepted = pending_valid && !pending_new && close_accepted &&
+                                  close_accepted_meshlet == pending_meshlet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_new    <= 1'b0;
+      pending_closed <= 1'b0;
+    end else begin
+      pending_new <= accept;
+      if (accept)
+        pending_closed <= 1'b0;
+      else if (pending_close_accepted)
+        pending_closed <= 1'b1;
     end
   end
 
@@ -214,6 +251,21 @@ module chunk_allocator #(
         meshlet_open[m] <= 1'b1;
       else if (close_valid && close_meshlet == 5'(m))
         meshlet_open[m] <= 1'b0;
+    end
+  end
+
+  // write side open bits
+  // A use stops taking write groups one edge after its close is accepted, so
+  // a group that starts at the close's own edge is still written. A use whose
+  // close came before its grant never takes one.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 32; m++) begin
+      if (!rst_n)
+        meshlet_writable[m] <= 1'b0;
+      else if (close_accepted && close_accepted_meshlet == 5'(m))
+        meshlet_writable[m] <= 1'b0;
+      else if (grant_last && pending_meshlet == 5'(m))
+        meshlet_writable[m] <= !pending_closed;
     end
   end
 

@@ -97,15 +97,22 @@ module phonolite_mac #(
   logic [LIST_BITS-1:0]         write_lookup_chunks;
   logic                         alloc_pending;
   logic [4:0]                   alloc_pending_meshlet;
+  logic                         alloc_pending_new;
   logic                         alloc_pending_open;
+  logic                         alloc_pending_closed;
+  logic                         alloc_granted;
   logic [2:0]                   write_groups_outstanding;
   logic                         write_groups_idle;
   logic                         write_group_drained;
+  logic                         write_start_allocated;
   logic [4:0]                   prim_lookup_meshlet;
   logic                         prim_lookup_open;
   logic [5:0]                   prim_lookup_vertices;
   logic [LIST_BITS-1:0]         prim_lookup_chunks;
   logic                         close_pending;
+  logic                         index_queued;
+  logic                         close_accepted;
+  logic [4:0]                   close_accepted_meshlet;
   logic                         close_valid;
   logic [4:0]                   close_meshlet;
   logic [LIST_BITS-1:0]         close_chunks;
@@ -217,11 +224,17 @@ module phonolite_mac #(
     .write_lookup_full_quads (write_lookup_full_quads),
     .write_lookup_tail_lanes (write_lookup_tail_lanes),
     .write_lookup_chunks     (write_lookup_chunks),
+    .alloc_valid             (alloc_valid),
+    .alloc_ready             (alloc_ready),
+    .alloc_meshlet           (alloc_meshlet),
     .alloc_pending           (alloc_pending),
     .alloc_pending_meshlet   (alloc_pending_meshlet),
+    .alloc_pending_closed    (alloc_pending_closed),
+    .alloc_granted           (alloc_granted),
     .write_groups_outstanding(write_groups_outstanding),
     .write_groups_idle       (write_groups_idle),
     .write_group_drained     (write_group_drained),
+    .write_start_allocated   (write_start_allocated),
     .error_set               (ingress_error)
   );
 
@@ -238,8 +251,14 @@ module phonolite_mac #(
     .alloc_vertices         (alloc_vertices),
     .alloc_pending          (alloc_pending),
     .alloc_pending_meshlet  (alloc_pending_meshlet),
+    .alloc_pending_new      (alloc_pending_new),
     .alloc_pending_open     (alloc_pending_open),
+    .alloc_pending_closed   (alloc_pending_closed),
+    .alloc_granted          (alloc_granted),
     .close_pending          (close_pending),
+    .index_queued           (index_queued),
+    .close_accepted         (close_accepted),
+    .close_accepted_meshlet (close_accepted_meshlet),
     .write_lookup_load      (write_lookup_load),
     .write_lookup_meshlet   (write_lookup_meshlet),
     .write_lookup_open      (write_lookup_open),
@@ -277,14 +296,19 @@ module phonolite_mac #(
     .write_groups_outstanding (write_groups_outstanding),
     .write_groups_idle        (write_groups_idle),
     .write_group_drained      (write_group_drained),
+    .write_start_allocated    (write_start_allocated),
     .prim_lookup_meshlet      (prim_lookup_meshlet),
     .prim_lookup_open         (prim_lookup_open),
     .prim_lookup_vertices     (prim_lookup_vertices),
     .prim_lookup_chunks       (prim_lookup_chunks),
     .alloc_pending            (alloc_pending),
     .alloc_pending_meshlet    (alloc_pending_meshlet),
+    .alloc_pending_new        (alloc_pending_new),
     .alloc_pending_open       (alloc_pending_open),
     .close_pending            (close_pending),
+    .index_queued             (index_queued),
+    .close_accepted           (close_accepted),
+    .close_accepted_meshlet   (close_accepted_meshlet),
     .close_valid              (close_valid),
     .close_meshlet            (close_meshlet),
     .close_chunks             (close_chunks),

@@ -22,6 +22,7 @@ module primitive_queue #(
   input  logic [2:0]                   write_groups_outstanding,
   input  logic                         write_groups_idle,
   input  logic                         write_group_drained,
+  input  logic                         write_start_allocated,
 
   output logic [4:0]                   prim_lookup_meshlet,
   input  logic                         prim_lookup_open,
@@ -30,8 +31,12 @@ module primitive_queue #(
 
   input  logic                         alloc_pending,
   input  logic [4:0]                   alloc_pending_meshlet,
+  input  logic                         alloc_pending_new,
   input  logic                         alloc_pending_open,
   output logic                         close_pending,
+  output logic                         index_queued,
+  output logic                         close_accepted,
+  output logic [4:0]                   close_accepted_meshlet,
 
   output logic                         close_valid,
   output logic [4:0]                   close_meshlet,
@@ -71,6 +76,7 @@ module primitive_queue #(
   logic [4:0]  entry_meshlet [16];
   logic [14:0] entry_vertices [16];
   logic [2:0]  entry_wait [16];
+  logic [15:0] entry_before;
 
   logic [3:0]  write_pointer;
   logic [3:0]  head_pointer;
@@ -78,6 +84,7 @@ module primitive_queue #(
 
   // head register
   logic        head_valid;
+  logic        head_before;
   logic        head_close;
   logic [9:0]  head_id;
   logic [4:0]  head_meshlet;
@@ -102,6 +109,11 @@ module primitive_queue #(
   logic        head_fit;
   logic [26:0] head_slots;
   logic        head_advance;
+  logic        port_before;
+  logic        port_match;
+  logic [15:0] slot_before;
+  logic [15:0] pending_match;
+  logic [2:0]  port_wait;
   logic        insert_drained;
   logic        release_match;
   logic [15:0] wait_clear;
@@ -180,15 +192,37 @@ module primitive_queue #(
     end
   end
 
+  // entries of the old use
+  // The waiting allocation owns the entries accepted after its edge. Every
+  // entry queued when it arrives, and a close accepted at its edge, belongs
+  // to the old use. A primitive accepted at its edge belongs to the new one.
+  assign port_before = alloc_pending_new && port_valid && port_close;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++)
+      slot_before[s] = entry_before[s] || alloc_pending_new;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++)
+      entry_before[s] <= port_slot[s] ? port_before : slot_before[s];
+  end
+
   // write drain wait
   // Each entry counts the write groups started before it that some bank has
-  // not yet drained, and steps down once per group drained in every bank.
+  // not yet drained, and steps down once per group drained in every bank. A
+  // close of the old use leaves out a group of the new use that starts at its
+  // own edge, because that group waits for the grant, which waits for the
+  // close.
+  assign port_wait = write_groups_outstanding -
+                     3'(port_before && port_meshlet == alloc_pending_meshlet && write_start_allocated);
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 16; s++) begin
       if (!rst_n)
         entry_wait[s] <= '0;
       else if (port_slot[s])
-        entry_wait[s] <= write_groups_outstanding;
+        entry_wait[s] <= port_wait;
       else if (write_group_drained && entry_wait[s] != 3'd0)
         entry_wait[s] <= entry_wait[s] - 3'd1;
     end
@@ -211,6 +245,15 @@ module primitive_queue #(
   end
 
   always_ff @(posedge clk) begin
+    if (head_advance && written_at_next || !head_advance && written_at_head)
+      head_before <= port_before;
+    else if (head_advance)
+      head_before <= slot_before[next_pointer];
+    else
+      head_before <= head_before || alloc_pending_new;
+  end
+
+  always_ff @(posedge clk) begin
     if (head_advance && written_at_next || !head_advance && written_at_head) begin
       head_close    <= port_close;
       head_id       <= port_id;
@@ -225,8 +268,12 @@ module primitive_queue #(
   end
 
   // head lookup and slot translation
+  // Only a head of the waiting allocation's own use waits for its grant. A
+  // head of the old use is judged against the table as it stands, and a close
+  // of an index that is not open is dropped.
   assign prim_lookup_meshlet = head_meshlet;
-  assign head_awaited        = alloc_pending && !alloc_pending_open && alloc_pending_meshlet == head_meshlet;
+  assign head_awaited        = alloc_pending && !alloc_pending_open && alloc_pending_meshlet == head_meshlet &&
+                               !(head_before || alloc_pending_new);
   assign head_vertex[0]      = head_vertices[4:0];
   assign head_vertex[1]      = head_vertices[9:5];
   assign head_vertex[2]      = head_vertices[14:10];
@@ -365,13 +412,25 @@ module primitive_queue #(
     end
   end
 
-  // close lookup for the allocator
+  // old use lookup for the allocator
+  // The allocation is dropped if its index is open with no close of the old
+  // use queued, and is granted once no entry of the old use is left.
+  assign port_match = port_before && port_meshlet == alloc_pending_meshlet;
+
   always_comb begin
-    close_pending = port_valid && port_close && port_meshlet == alloc_pending_meshlet;
-    for (int s = 0; s < 16; s++) begin
-      if (entry_valid[s] && entry_close[s] && entry_meshlet[s] == alloc_pending_meshlet)
-        close_pending = 1'b1;
-    end
+    for (int s = 0; s < 16; s++)
+      pending_match[s] = entry_valid[s] && slot_before[s] && entry_meshlet[s] == alloc_pending_meshlet;
+  end
+
+  assign close_pending          = port_match || (pending_match & entry_close) != '0;
+  assign close_accepted         = port_valid && port_close;
+  assign close_accepted_meshlet = port_meshlet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      index_queued <= 1'b0;
+    else
+      index_queued <= port_match || pending_match != '0;
   end
 
   // errors

@@ -31,12 +31,18 @@ module write_ingress #(
   input  logic [7:0]           write_lookup_full_quads,
   input  logic [2:0]           write_lookup_tail_lanes,
   input  logic [LIST_BITS-1:0] write_lookup_chunks,
+  input  logic                 alloc_valid,
+  input  logic                 alloc_ready,
+  input  logic [4:0]           alloc_meshlet,
   input  logic                 alloc_pending,
   input  logic [4:0]           alloc_pending_meshlet,
+  input  logic                 alloc_pending_closed,
+  input  logic                 alloc_granted,
 
   output logic [2:0]           write_groups_outstanding,
   output logic                 write_groups_idle,
   output logic                 write_group_drained,
+  output logic                 write_start_allocated,
 
   output logic [8:0]           error_set
 );
@@ -46,7 +52,7 @@ module write_ingress #(
   // beat register
   logic          beat_valid;
   logic [1:0]    beat_position;
-  logic          beat_may_hold;
+  logic          beat_waited;
   logic [4:0]    beat_meshlet;
   logic [2:0]    beat_attr;
   logic [1:0]    beat_comp;
@@ -94,19 +100,19 @@ module write_ingress #(
   // The ready terms are kept as nets of their own, so that synthesis leaves
   // the late north inputs at the end of the ready logic.
   (* keep *) logic awaited_meshlet;
+  (* keep *) logic allocated_meshlet;
   (* keep *) logic ready_after_idle;
   (* keep *) logic ready_after_beat;
 
-  assign accept          = write_valid && write_ready;
-  assign group_start     = accept && next_position == 2'd0;
-  assign awaited_meshlet = alloc_pending && alloc_pending_meshlet == write_meshlet;
+  assign accept            = write_valid && write_ready;
+  assign group_start       = accept && next_position == 2'd0;
+  assign allocated_meshlet = alloc_valid && alloc_ready && alloc_meshlet == write_meshlet;
+  assign awaited_meshlet   = (alloc_pending && alloc_pending_meshlet == write_meshlet) || allocated_meshlet;
 
   // beat capture
   // Only the valid bit depends on write_valid, and the payload flops take the
   // north inputs directly. The payload is loaded in every cycle in which the
-  // register is not holding a beat. A beat may be held only if an allocation
-  // was waiting when it was accepted, and the meshlet is compared later
-  // against that same allocation.
+  // register is not holding a beat.
   logic beat_clock;
 
   clock_gate u_beat_clock_gate (
@@ -123,9 +129,15 @@ module write_ingress #(
       beat_valid <= accept;
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      beat_waited <= 1'b0;
+    else
+      beat_waited <= beat_held;
+  end
+
   always_ff @(posedge beat_clock) begin
     beat_position <= next_position;
-    beat_may_hold <= alloc_pending;
     beat_meshlet  <= write_meshlet;
     beat_attr     <= write_attr;
     beat_comp     <= write_comp;
@@ -162,11 +174,15 @@ module write_ingress #(
   end
 
   // group framing
+  // A first beat is held while an allocation of its meshlet that was accepted
+  // at or before the beat's edge waits, unless a close of that allocation came
+  // before the beat. A beat released by the grant belongs to the new use and
+  // is written even if a close arrived while it was held.
   assign group_first    = beat_position == 2'd0;
   assign lookup_pending = alloc_pending && alloc_pending_meshlet == group_meshlet;
-  assign beat_held      = beat_valid && group_first && beat_may_hold && lookup_pending;
+  assign beat_held      = beat_valid && group_first && lookup_pending && (beat_waited || !alloc_pending_closed);
   assign beat_sent      = beat_valid && !beat_held;
-  assign beat_blocked   = group_first ? !write_lookup_open : group_blocked;
+  assign beat_blocked   = group_first ? !(write_lookup_open || (beat_waited && alloc_granted)) : group_blocked;
   assign beat_in_order  = beat_comp == beat_position &&
                           (group_first || (beat_meshlet == group_meshlet && beat_attr == group_attr));
 
@@ -224,10 +240,13 @@ module write_ingress #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      group_started <= 1'b0;
-    else
-      group_started <= group_start;
+    if (!rst_n) begin
+      group_started         <= 1'b0;
+      write_start_allocated <= 1'b0;
+    end else begin
+      group_started         <= group_start;
+      write_start_allocated <= group_start && allocated_meshlet;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -255,8 +274,9 @@ module write_ingress #(
 
   // ready
   // Ready drops for one cycle after the first beat of a group whose meshlet
-  // has an allocation pending, so a beat that must wait for its grant is
-  // found before another beat can arrive behind it.
+  // has an allocation pending or accepted at the same edge, so a beat that
+  // must wait for its grant is found before another beat can arrive behind
+  // it. The second case is a path from the west allocation pins.
   always_comb begin
     credit_each_bank = 1'b1;
     for (int b = 0; b < 4; b++) begin
