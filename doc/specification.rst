@@ -277,10 +277,13 @@ extra rounds plus at most 2, and a collision-free request at most 8.
 A fetch is held when, in F1, its ID matches a queue entry or the insert
 written at its lookup edge. It waits until those queue slots have left the
 queue, then reads the table once more (oldest first) and is never held again.
-Later requests wait behind it. A fetch accepted at the same edge as its
-primitive is not ordered after it, because the queue shows a new entry one
-cycle after acceptance, and it reports ``FETCH_NOT_LIVE``. A fetch is also not
-live when a release of its ID accepted at an earlier edge is still waiting.
+Later requests wait behind it. The queue entries hold only primitives accepted
+at earlier edges, so a fetch accepted at the same edge as a primitive of its ID
+counts as before it and reads the table as it stands. With no earlier
+primitive of that ID live, it reports ``FETCH_NOT_LIVE``.
+
+A fetch is also not live when a release of its ID accepted at an earlier edge
+is still waiting.
 
 ``inflight_chunks`` is decoded from the request entries and the F2 and F3
 stages. A chunk is marked from the cycle after acceptance to the cycle after
@@ -382,8 +385,13 @@ A head primitive is translated to three slots and written into the table. In
 the same cycle its three increments go to the reference counter. A close
 leaves the queue at least one cycle after the increments ahead of it, closes
 its meshlet's chunks in the counter and frees the meshlet table entry. Drops
-and closes leave from the insert register. ``queue_entry_valid`` shows a
-primitive in the slot that it will take from the cycle after its acceptance.
+and closes leave from the insert register.
+
+The fetch pipeline and the release queue see a primitive accepted at edge
+``t`` in its entry (``queue_entry_valid``, ``queue_entry_prim``) from edge
+``t+1`` until it leaves the queue. Both look at the entries in the cycle after
+their own request is accepted, so they see the primitives accepted at earlier
+edges and not one accepted at the same edge.
 
 Reference counter
 -----------------
@@ -409,10 +417,13 @@ reset is released, which is 131 cycles after the first edge that samples
 ``rst_n`` high. Inserts always win the write port.
 
 A release goes into an arrival register and then a ring of four entries. Its
-wait set, the queued primitives of its ID, is taken one cycle after
-acceptance. A release reads its entry and clears the live bit at the same edge,
-on a macro that no fetch, fetch re-read or insert uses in that cycle, and
-only once no fetch re-read is due. Its decrements and any ``RELEASE_NOT_LIVE``
+wait set, the queued primitives of its ID, is taken from the queue entries in
+the cycle after acceptance, so it holds the primitives accepted at earlier
+edges. A primitive of the ID accepted at the release's edge or later is not
+waited for, and it waits at the queue head for the release instead. A release
+reads its entry and clears the live bit at the same edge, on a macro that no
+fetch, fetch re-read or insert uses in that cycle, and only once no fetch
+re-read is due. Its decrements and any ``RELEASE_NOT_LIVE``
 pulse follow one cycle after the read. ``release_pending`` lists every
 release that has not cleared its entry and is not itself waiting for a queued
 primitive. A release that waits for its own primitive is left out, because

@@ -36,19 +36,21 @@ edge that accepts it. Outputs are sampled just after the falling edge, so
 every check sees the values that the next rising edge samples.
 
 The model takes the accepted transfers of each edge in the order close,
-allocation, primitive, write, fetch and release. A group whose first beat is
-accepted at the edge of its meshlet's close belongs to the closed use, unless
-an allocation of that meshlet is accepted at the same edge. A fetch response
-may contain, for each component, the value held when the primitive was accepted
-or any value written to that component after it, up to the accepting edge of
-the fetch. A component that was never written is not checked. A chunk counts as
-free once its meshlet is closed, no live primitive references it and every
-fetch of it has been answered, because a fetch is in flight until its response.
-The response edge itself still counts, so ``alloc_ready`` seen at that edge
-must not rely on the chunk. The model reads ``CONFIG`` at the start of each run
-and follows the chunk count it reports, because the interface allows 32, 64 and
-128 chunks. Only the ``register`` run holds ``CONFIG`` to the 32 chunks that
-the interface gives as built.
+allocation, primitive, write, fetch and release, except that a fetch or
+release counts as before a primitive of its ID accepted at the same edge. A
+group whose first beat is accepted at the edge of its meshlet's close belongs
+to the closed use, unless an allocation of that meshlet is accepted at the
+same edge. A fetch response may contain, for each component, the value held
+when the primitive was accepted or any value written to that component after
+it, up to the accepting edge of the fetch. A component that was never written
+is not checked. A chunk counts as free once its meshlet is closed, no live
+primitive references it and every fetch of it has been answered, because a
+fetch is in flight until its response. The response edge itself still counts,
+so ``alloc_ready`` seen at that edge must not rely on the chunk. The model
+reads ``CONFIG`` at the start of each run and follows the chunk count it
+reports, because the interface allows 32, 64 and 128 chunks. Only the
+``register`` run holds ``CONFIG`` to the 32 chunks that the interface gives as
+built.
 
 Every cycle the bench checks the fetch response order, data and latency, the
 order of ``fetch_live_valid`` reports, that no response or report comes
@@ -245,7 +247,8 @@ stimulus away from the cases that they do not cover.
        granted
      - counts as open
    * - primitive, fetch or release of one meshlet or ID in the same edge as
-       its allocation, close or release
+       its allocation or close, and a fetch in the same edge as a release of
+       its ID
      - never offered
    * - first beat of a group with a component other than 0
      - starts the group, with that beat masked

@@ -133,8 +133,7 @@ module primitive_queue #(
   assign accept = prim_valid && prim_ready;
 
   // The port valid bit is also kept decoded with the slot that the port
-  // register will take, because it fans out to every entry and to the fetch
-  // side view of the queue.
+  // register will take, because it fans out to every entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -397,18 +396,14 @@ module primitive_queue #(
   end
 
   // fetch side view
-  // The port register is shown in the slot it will take, so a release
-  // accepted in the next cycle already sees the primitive as queued.
+  // The entries leave the port register out. A fetch or release looks at them
+  // in the cycle after its own acceptance, so it then sees every primitive
+  // accepted at an earlier edge and not one accepted at the same edge.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      if (port_slot[s]) begin
-        queue_entry_valid[s]         = !port_close;
-        queue_entry_prim[10*s +: 10] = port_id;
-      end else begin
-        queue_entry_valid[s]         = entry_valid[s] && !entry_close[s];
-        queue_entry_prim[10*s +: 10] = entry_id[s];
-      end
-      queue_dequeue[s] = insert_leaves && insert_entry == 4'(s);
+      queue_entry_valid[s]         = entry_valid[s] && !entry_close[s];
+      queue_entry_prim[10*s +: 10] = entry_id[s];
+      queue_dequeue[s]             = insert_leaves && insert_entry == 4'(s);
     end
   end
 

@@ -64,9 +64,11 @@ module release_queue (
   end
 
   // queued primitives accepted before this release
-  // The primitive queue takes a new entry one cycle after its port accepts
-  // it, so the match runs one cycle after acceptance: it then sees every
-  // primitive accepted at an earlier edge and none accepted at the same edge.
+  // The queue view holds only entries, which a primitive enters at the edge
+  // after its acceptance. Matched in the cycle after this release is accepted,
+  // it finds every primitive of the ID accepted at an earlier edge. A
+  // primitive accepted at the same edge is not in the wait set and waits at
+  // the queue head for this release instead.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       arrival_wait[s] = queue_entry_valid[s] && !queue_dequeue[s] &&

@@ -667,7 +667,7 @@ module phonolite_mac_tb;
     end
 
     if (release_fired) begin
-      model.release_primitive(release_prim);
+      model.release_primitive(release_prim, cycle);
       last_release_edge = cycle;
       reported_live[release_prim] = 0;
       if (release_prim < FIRST_SPARE_ID) id_busy[release_prim] = 0;

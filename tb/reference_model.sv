@@ -153,6 +153,7 @@ package phonolite_mac_reference;
     longint            close_cycle[32];
     meshlet_generation generations[$];
     primitive_entry    entries[1024];
+    primitive_entry    replaced[1024];
     component_history  history[longint];
     int                live_expected[$];
     bit [8:0]          errors;
@@ -185,6 +186,7 @@ package phonolite_mac_reference;
       foreach (last_closed[index]) last_closed[index] = null;
       foreach (close_cycle[index]) close_cycle[index] = -1;
       foreach (entries[id]) entries[id] = null;
+      foreach (replaced[id]) replaced[id] = null;
       generations.delete();
       history.delete();
       live_expected.delete();
@@ -309,8 +311,15 @@ package phonolite_mac_reference;
       entry.vertex = vertex;
       entry.accept_cycle = cycle;
       foreach (vertex[corner]) generation.counts[vertex[corner] / chunk_size]++;
+      replaced[id] = entries[id];
       entries[id] = entry;
       live_expected.push_back(id);
+    endfunction
+
+    // a fetch or release accepted at the edge of a primitive with its ID counts as before that primitive
+    function primitive_entry entry_at(int id, longint cycle);
+      if (entries[id] != null && entries[id].accept_cycle == cycle) return replaced[id];
+      return entries[id];
     endfunction
 
     // a group whose first beat is accepted at the edge of the close still belongs to the closed use
@@ -327,16 +336,17 @@ package phonolite_mac_reference;
       drop_freed_generations();
     endfunction
 
-    function void release_primitive(int id);
+    function void release_primitive(int id, longint cycle);
       primitive_entry entry;
-      entry = entries[id];
+      entry = entry_at(id, cycle);
       if (entry == null) begin
         flag(RELEASE_NOT_LIVE);
         return;
       end
       foreach (entry.vertex[corner]) entry.generation.counts[entry.vertex[corner] / chunk_size]--;
       entry.generation.settle();
-      entries[id] = null;
+      if (entry == entries[id]) entries[id] = null;
+      else replaced[id] = null;
       drop_freed_generations();
     endfunction
 
@@ -373,7 +383,7 @@ package phonolite_mac_reference;
       expectation.id = id;
       expectation.attr = attr;
       expectation.accept_cycle = cycle;
-      entry = entries[id];
+      entry = entry_at(id, cycle);
       if (entry == null) begin
         flag(FETCH_NOT_LIVE);
         expectation.live = 0;
