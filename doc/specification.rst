@@ -283,7 +283,10 @@ counts as before it and reads the table as it stands. With no earlier
 primitive of that ID live, it reports ``FETCH_NOT_LIVE``.
 
 A fetch is also not live when a release of its ID accepted at an earlier edge
-is still waiting.
+is still in the release queue, unless a primitive of that ID has been accepted
+since the release's edge (or at that edge) and before the fetch. The fetch then
+reads that primitive, which waits for the release at the queue head. A re-read
+keeps the live check of the first lookup.
 
 ``inflight_chunks`` is decoded from the request entries and the F2 and F3
 stages. A chunk is marked from the cycle after acceptance to the cycle after
@@ -388,10 +391,11 @@ its meshlet's chunks in the counter and frees the meshlet table entry. Drops
 and closes leave from the insert register.
 
 The fetch pipeline and the release queue see a primitive accepted at edge
-``t`` in its entry (``queue_entry_valid``, ``queue_entry_prim``) from edge
-``t+1`` until it leaves the queue. Both look at the entries in the cycle after
-their own request is accepted, so they see the primitives accepted at earlier
-edges and not one accepted at the same edge.
+``t`` in the port register (``queue_port_valid``, ``queue_port_prim``) in the
+cycle after ``t``, and in its entry (``queue_entry_valid``,
+``queue_entry_prim``) from edge ``t+1`` until it leaves the queue. Both look at
+the entries in the cycle after their own request is accepted, so they see the
+primitives accepted at earlier edges and not one accepted at the same edge.
 
 Reference counter
 -----------------
@@ -420,10 +424,11 @@ A release goes into an arrival register and then a ring of four entries. Its
 wait set, the queued primitives of its ID, is taken from the queue entries in
 the cycle after acceptance, so it holds the primitives accepted at earlier
 edges. A primitive of the ID accepted at the release's edge or later is not
-waited for, and it waits at the queue head for the release instead. A release
-reads its entry and clears the live bit at the same edge, on a macro that no
-fetch, fetch re-read or insert uses in that cycle, and only once no fetch
-re-read is due. Its decrements and any ``RELEASE_NOT_LIVE``
+waited for. It waits at the queue head for the release instead, and from the
+next edge the release's entry records that its ID has been reused, which the
+fetch pipeline's live check reads. A release reads its entry and clears the
+live bit at the same edge, on a macro that no fetch, fetch re-read or insert
+uses in that cycle, and only once no fetch re-read is due. Its decrements and any ``RELEASE_NOT_LIVE``
 pulse follow one cycle after the read. ``release_pending`` lists every
 release that has not cleared its entry and is not itself waiting for a queued
 primitive. A release that waits for its own primitive is left out, because

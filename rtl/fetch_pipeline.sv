@@ -23,7 +23,7 @@ module fetch_pipeline #(
   input  logic                          fetch_live_valid,
   input  logic [9:0]                    fetch_live_prim,
   input  logic [3:0]                    release_entry_valid,
-  input  logic [3:0]                    release_entry_waiting,
+  input  logic [3:0]                    release_entry_reused,
   input  logic [39:0]                   release_entry_prim,
 
   output logic [3:0]                    bank_read_valid,
@@ -162,13 +162,13 @@ module fetch_pipeline #(
                   (lookup_queued != 16'd0 || (fetch_live_valid && fetch_live_prim == lookup_prim));
   end
 
-  // A release accepted before the fetch makes it not live. For a held fetch
-  // only a release that waits for the same queued primitive counts, and a
-  // re-read keeps the flag of the first lookup.
+  // A release accepted before the fetch makes it not live, unless a primitive
+  // of the ID has been accepted since. A re-read keeps the flag of the first
+  // lookup.
   always_comb begin
     release_match = 1'b0;
     for (int r = 0; r < 4; r++) begin
-      if (release_entry_valid[r] && (release_entry_waiting[r] || !lookup_hold) &&
+      if (release_entry_valid[r] && !release_entry_reused[r] &&
           release_entry_prim[10*r +: 10] == lookup_prim) begin
         release_match = 1'b1;
       end

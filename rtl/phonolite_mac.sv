@@ -125,6 +125,8 @@ module phonolite_mac #(
   logic [15:0]                  queue_entry_valid;
   logic [159:0]                 queue_entry_prim;
   logic [15:0]                  queue_dequeue;
+  logic                         queue_port_valid;
+  logic [9:0]                   queue_port_prim;
   logic [NUM_CHUNKS-1:0]        chunk_allocated;
   logic [NUM_CHUNKS-1:0]        chunk_free;
   logic [7:0]                   free_chunk_count;
@@ -142,7 +144,7 @@ module phonolite_mac #(
   logic [RELEASE_PENDING-1:0]   release_pending_valid;
   logic [10*RELEASE_PENDING-1:0] release_pending_prim_next;
   logic [3:0]                   release_entry_valid;
-  logic [3:0]                   release_entry_waiting;
+  logic [3:0]                   release_entry_reused;
   logic [39:0]                  release_entry_prim;
   logic                         release_slots_valid;
   logic [26:0]                  release_slots;
@@ -321,6 +323,8 @@ module phonolite_mac #(
     .queue_entry_valid        (queue_entry_valid),
     .queue_entry_prim         (queue_entry_prim),
     .queue_dequeue            (queue_dequeue),
+    .queue_port_valid         (queue_port_valid),
+    .queue_port_prim          (queue_port_prim),
     .release_pending_valid    (release_pending_valid),
     .release_pending_prim_next(release_pending_prim_next),
     .error_set                (queue_error)
@@ -384,6 +388,8 @@ module phonolite_mac #(
     .queue_entry_valid        (queue_entry_valid),
     .queue_entry_prim         (queue_entry_prim),
     .queue_dequeue            (queue_dequeue),
+    .queue_port_valid         (queue_port_valid),
+    .queue_port_prim          (queue_port_prim),
     .release_lookup_request   (release_lookup_request),
     .release_lookup_prim      (release_lookup_prim),
     .release_lookup_grant     (release_lookup_grant),
@@ -391,7 +397,7 @@ module phonolite_mac #(
     .release_pending_valid    (release_pending_valid),
     .release_pending_prim_next(release_pending_prim_next),
     .release_entry_valid      (release_entry_valid),
-    .release_entry_waiting    (release_entry_waiting),
+    .release_entry_reused     (release_entry_reused),
     .release_entry_prim       (release_entry_prim),
     .release_slots_valid      (release_slots_valid),
     .release_slots            (release_slots),
@@ -419,7 +425,7 @@ module phonolite_mac #(
     .fetch_live_valid     (fetch_live_valid),
     .fetch_live_prim      (fetch_live_prim),
     .release_entry_valid  (release_entry_valid),
-    .release_entry_waiting(release_entry_waiting),
+    .release_entry_reused (release_entry_reused),
     .release_entry_prim   (release_entry_prim),
     .bank_read_valid      (bank_read_valid),
     .bank_read_row        (bank_read_row),

@@ -52,6 +52,8 @@ module primitive_queue #(
   output logic [15:0]                  queue_entry_valid,
   output logic [159:0]                 queue_entry_prim,
   output logic [15:0]                  queue_dequeue,
+  output logic                         queue_port_valid,
+  output logic [9:0]                   queue_port_prim,
 
   input  logic [RELEASE_PENDING-1:0]   release_pending_valid,
   input  logic [10*RELEASE_PENDING-1:0] release_pending_prim_next,
@@ -398,7 +400,8 @@ module primitive_queue #(
   // fetch side view
   // The entries leave the port register out. A fetch or release looks at them
   // in the cycle after its own acceptance, so it then sees every primitive
-  // accepted at an earlier edge and not one accepted at the same edge.
+  // accepted at an earlier edge and not one accepted at the same edge. The
+  // port register is shown on its own for the release queue's reuse flags.
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       queue_entry_valid[s]         = entry_valid[s] && !entry_close[s];
@@ -406,6 +409,9 @@ module primitive_queue #(
       queue_dequeue[s]             = insert_leaves && insert_entry == 4'(s);
     end
   end
+
+  assign queue_port_valid = port_valid && !port_close;
+  assign queue_port_prim  = port_id;
 
   // old use lookup for the allocator
   // The allocation is dropped if its index is open with no close of the old

@@ -10,6 +10,8 @@ module release_queue (
   input  logic [15:0]   queue_entry_valid,
   input  logic [159:0]  queue_entry_prim,
   input  logic [15:0]   queue_dequeue,
+  input  logic          queue_port_valid,
+  input  logic [9:0]    queue_port_prim,
 
   output logic          release_lookup_request,
   output logic [9:0]    release_lookup_prim,
@@ -19,7 +21,7 @@ module release_queue (
   output logic [3:0]    release_pending_valid,
   output logic [39:0]   release_pending_prim_next,
   output logic [3:0]    release_entry_valid,
-  output logic [3:0]    release_entry_waiting,
+  output logic [3:0]    release_entry_reused,
   output logic [39:0]   release_entry_prim,
 
   output logic          release_slots_valid,
@@ -30,11 +32,13 @@ module release_queue (
   logic              arrival_valid;
   logic [9:0]        arrival_prim;
   logic [15:0]       arrival_wait;
+  logic              arrival_reused;
 
   logic [3:0]        entry_valid;
   logic [3:0]        entry_ready;
   logic [9:0]        entry_prim [4];
   logic [15:0]       entry_wait [4];
+  logic [3:0]        entry_reused;
   logic [15:0]       wait_next [4];
   logic [3:0]        valid_next;
   logic [1:0]        head;
@@ -73,6 +77,24 @@ module release_queue (
     for (int s = 0; s < 16; s++) begin
       arrival_wait[s] = queue_entry_valid[s] && !queue_dequeue[s] &&
                         queue_entry_prim[10*s +: 10] == arrival_prim;
+    end
+  end
+
+  // ID reused by a later primitive
+  // The flag is set by a primitive of the ID accepted at the release's own
+  // edge or later, so in F1 of a fetch it covers those accepted before the
+  // fetch. Such a primitive is ordered after the release, and a fetch after
+  // it reads that primitive's entry.
+  assign arrival_reused = queue_port_valid && queue_port_prim == arrival_prim;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_n)
+        entry_reused[e] <= 1'b0;
+      else if (arrival_valid && tail == 2'(e))
+        entry_reused[e] <= arrival_reused;
+      else if (queue_port_valid && queue_port_prim == entry_prim[e])
+        entry_reused[e] <= 1'b1;
     end
   end
 
@@ -156,7 +178,7 @@ module release_queue (
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       release_entry_valid[e]         = entry_valid[e];
-      release_entry_waiting[e]       = entry_wait[e] != 16'd0;
+      release_entry_reused[e]        = entry_reused[e];
       release_entry_prim[10*e +: 10] = entry_prim[e];
     end
   end

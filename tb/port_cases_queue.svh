@@ -89,9 +89,85 @@
     expect_errors(9'h000, "after the fetch of primitive 2 once live");
   endtask
 
+  // a release waits for a queued primitive, and a fetch of it comes at the edge that writes its entry; the
+  // fetches behind it keep the release off the table macro until the re-read
+  task automatic check_fetch_at_written_entry();
+    int     others[3];
+    int     tag;
+    longint start;
+    longint offset;
+
+    others = '{41, 48, 56};
+    setup_meshlet(6, 32);
+    setup_meshlet(7, 32);
+    id_busy[40] = 1;
+    foreach (others[number]) begin
+      id_busy[others[number]] = 1;
+      push_prim(others[number], 7, 4 * number + 1, 4 * number + 2, 4 * number + 3, no_gate());
+    end
+    wait_idle();
+
+    // the first pass finds the writing edge, the second fetches there
+    offset = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      start = cycle + 4;
+      for (int comp = 0; comp < 4; comp++) push_beat(7, 5, comp, ALL_ONES, at_edge(start + comp));
+      push_prim(40, 6, 0, 5, 10, at_edge(start + 1));
+      push_release(40, at_edge(start + 2));
+      expect_taken_by(PRIM_PORT, prim_pushed, start + 1, "primitive 40");
+      expect_taken_by(RELEASE_PORT, release_pushed, start + 2, "release of primitive 40");
+      if (pass == 1) begin
+        tag = push_fetch(40, 2, at_edge(start + offset));
+        for (int number = 0; number < 4; number++) begin
+          void'(push_fetch(others[number % 3], 3, at_edge(start + offset + 1 + number)));
+        end
+      end
+      wait_idle();
+      if (pass == 0) offset = live_cycle[40] - 1 - start;
+    end
+    if (fetch_accept_at[tag] != live_cycle[40] - 1) begin
+      fail($sformatf("fetch of primitive 40 accepted at edge %0d, its entry written at %0d", fetch_accept_at[tag],
+                     live_cycle[40] - 1));
+    end
+    expect_errors(9'h100, "after a fetch at the edge that writes the entry of a released primitive");
+    clear_errors();
+
+    foreach (others[number]) push_release(others[number], no_gate());
+    wait_idle();
+    expect_errors(9'h000, "after the primitives of meshlet 7 were released");
+  endtask
+
+  // a release waits for the first of two queued primitives with its ID, and a fetch held for both must read
+  // the second
+  task automatic check_fetch_behind_reused_id();
+    longint start;
+    int     tag;
+
+    id_busy[42] = 1;
+    start = cycle + 4;
+    for (int comp = 0; comp < 3; comp++) push_beat(7, 5, comp, ALL_ONES, at_edge(start + comp));
+    push_beat(7, 5, 3, ALL_ONES, at_edge(start + 24));
+    push_prim(42, 6, 1, 2, 3, at_edge(start + 1));
+    push_release(42, at_edge(start + 2));
+    push_prim(42, 6, 20, 25, 30, at_edge(start + 3));
+    expect_taken_by(RELEASE_PORT, release_pushed, start + 2, "release of primitive 42");
+    tag = push_fetch(42, 2, at_edge(start + 4));
+    wait_idle();
+    if (fetch_accept_at[tag] != start + 4 || live_cycle[42] <= start + 4) fail("fetch of primitive 42 not held");
+    expect_errors(9'h000, "after a fetch held for two primitives with the ID of a release between them");
+
+    push_release(42, no_gate());
+    push_close(6, no_gate());
+    push_close(7, no_gate());
+    wait_idle();
+    expect_errors(9'h000, "after the second primitive 42 was released");
+  endtask
+
   task automatic run_ports_queue();
     clear_errors();
     check_release_beside_new_primitive();
     check_fetch_beside_new_primitive();
+    check_fetch_at_written_entry();
+    check_fetch_behind_reused_id();
     check_quiet_state("after the primitive, fetch and release ordering cases");
   endtask
