@@ -51,7 +51,7 @@
     push_close(13, no_gate());
     push_close(0, no_gate());
     wait_idle();
-    register_check(STATUS_ADDRESS, status_value(1, model.num_chunks), 32'h00FF_001F,
+    register_check(STATUS_ADDRESS, status_value(1, model.free_chunks()), 32'h00FF_001F,
                    "STATUS at rest after primitive 910 was released and replaced at one edge");
   endtask
 
