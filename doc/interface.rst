@@ -279,7 +279,8 @@ chunks. ``alloc_ready`` is high only while the block can grant a meshlet of 32
 vertices, so an accepted allocation is never held for want of chunks. The
 allocation of an index whose close has been accepted but has not yet taken
 effect is held in the allocation register (``alloc_ready`` low) until the close
-takes effect. Dispatch must not offer the allocation of an index before the
+takes effect and every other primitive of that index accepted before the
+allocation has left the primitive queue. Dispatch must not offer the allocation of an index before the
 close of its previous use has been accepted on the primitive port.
 
 Primitive port
@@ -376,8 +377,18 @@ Ordering
      - the allocation waits until the close has taken effect, and the old
        close acts only on the old chunks. Only a close accepted before the
        allocation, or at the same edge, is waited for.
+   * - primitive, then allocation of its meshlet index
+     - a primitive accepted before the allocation belongs to the old use and
+       is judged against it at the queue head. The allocation waits until it
+       has left the queue. A primitive accepted at the allocation's edge
+       belongs to the new use.
    * - allocation, then a beat of that meshlet before the grant
-     - the beat is held until the grant
+     - the beat is held until the grant. A beat accepted at the allocation's
+       edge counts as after it.
+   * - close of an index's previous use, allocation of that index and the
+       first beat of a group of it at one edge
+     - the group belongs to the new use and is held for the grant, and the
+       close does not wait for it
    * - close and the first beat of a write group of that meshlet at one edge
      - the group counts as before the close and is written
    * - close, then a write group of that meshlet
@@ -436,7 +447,9 @@ the entry, and the chunks of the old entry never return to the pool.
    * - 5
      - ``PRIM_MESHLET``
      - a primitive or close whose meshlet is not open when it reaches the
-       queue head, while no allocation of that index waits for its grant
+       queue head, unless it was accepted after an allocation of that index
+       that waits for its grant (a primitive at the allocation's edge counts
+       as after it, a close at that edge as before it)
      - dropped
    * - 6
      - ``PRIM_VERTEX``

@@ -127,6 +127,16 @@ Runs
        write 1 to clear, a chain of back-to-back accesses, and reads with
        ``scan_mode`` high on ``clk`` with ``reg_clk`` stopped low and then high
      - ``register_access_cycles``
+   * - ``+test=ports``
+     - directed cases at single edges: an allocation and the first beat of its
+       meshlet together, and with the close of the old use as well, groups at
+       and after a close, a stray close queued before the allocation of its
+       index, a release and a new primitive of one ID together, a primitive
+       and a fetch of its ID together, a fetch at the edge that writes its
+       entry after a release of its ID, a fetch held for a second primitive of
+       a released ID, and 200 and 800 beats with a lane mask of their own and
+       no fetch, during which ``write_ready`` must stay high
+     -
    * - ``+test=random +seed=1``
      - six rounds of up to 20 concurrent meshlets with random sizes, masks,
        vertices, fetch timing, idle cycles, register reads and injected
@@ -289,3 +299,16 @@ The model accepts, for a held fetch, only data written up to the fetch's
 accepting edge, while the interface allows the data stored when the fetch
 reads its banks. The directed cases keep a held fetch on a different
 attribute from any later write, so that difference is not exercised.
+
+The partial-row case of the ``ports`` run has no fetch, so no read takes a
+macro in the cycle in which a partial row is written. The second read of the
+row that follows such a read is reached only by the ``random`` and reset
+runs.
+At 64 chunks an allocator fallback can put three rows of one group on one
+macro, and partial rows then slow the write port again. That configuration is
+not built and not run.
+
+A fetch held for a queued primitive that is dropped at the queue head is not
+offered by any run. Neither is an allocation dropped for its vertex count
+whose index is closed, with the first beat of a group of it, at one edge, for
+which the RTL drops the group and the model would write it.
