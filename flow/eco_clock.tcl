@@ -1,4 +1,5 @@
-# the top's clock split, an ECO step on the chain's result (flow/flow.mk), ahead of the last step
+# the top's clock split, an ECO step on the ninth try's chain result ahead of the last step; it names
+# that layout's tree buffers, so it is kept for that database and is not a step of the build
 #
 # sign-off read port register skew of 64.1 ps at SS on the ninth try, against 44.4 ps (5% of the
 # period), on 20 of 1,647 port registers; the worst, u_release_queue/arrival_prim[5], sat at

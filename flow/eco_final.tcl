@@ -1,7 +1,6 @@
-# the top's last ECO step, after the clock split (flow/eco_clock.tcl): hold buffer removal on paths
-# short of setup, hold delay moved off segments that a short setup path shares with its hold path,
-# a buffer after each slow edge on paths short of setup, and hold buffers where the split's new
-# clock arrivals leave hold short
+# the top's last ECO step, on the chain's result: hold buffer removal on paths short of setup, hold
+# delay moved off segments that a short setup path shares with its hold path, a buffer after each
+# slow edge on paths short of setup, and hold buffers where hold is still short
 #
 # hold buffer removal
 # the eighth try's ECO stage put two hold buffers (BUFx2, 41.5 and 43.4 ps at SS) ahead of the
@@ -26,7 +25,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
-report_port_registers "eco final: after the clock split, flow extraction" [port_register_clock_pins] \
+report_port_registers "eco final: before the step, flow extraction" [port_register_clock_pins] \
   [expr { 0.05 * [get_property [get_clocks clk] period] }]
 
 # a buffer is removed only where the hold slack at its output, less its own delay, stays at or
@@ -108,7 +107,7 @@ set masters [eco_masters]
 lassign [eco_final_removal {(^|/)(eco_hold|eco_slew_hold)_[0-9]+$} 6.0 5.0 4] removed removed_nets
 
 # hold delay moved off a shared segment
-# on the clock split's result, sign-off read setup -23.0 ps at SS at u_table_ram_0/raddr_in[1]
+# on the ninth try's clock split result, sign-off read setup -23.0 ps at SS at u_table_ram_0/raddr_in[1]
 # (fetch_prim[1], ten stages), behind three hold buffers at the pin (43 ps at FF, 93 ps at SS),
 # while that pin's hold came from another input, fetch_valid, whose path joins the first at a gate
 # a few stages before the pin: a buffer on the shared segment delays both paths, at SS about 2.2
@@ -330,7 +329,7 @@ eco_branch_hold_buffers eco_branch_hold 12 40 50 10 6
 report_worst_slack -max
 report_worst_slack -min
 
-# hold buffers where the clock split's arrivals leave hold short, to the ECO steps' 12 ps target,
+# hold buffers where hold is still short, to the ECO steps' 12 ps target,
 # with the 6 ps must-fix level of the other steps (flow/eco_top.tcl)
 eco_hold_buffers eco_final_hold 12 6 4 {} 1
 report_worst_slack -max

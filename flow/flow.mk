@@ -48,7 +48,6 @@ digest_top_route = $(ROUTE_INPUTS) flow/phonolite_mac/route.mk constraints/phono
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
 digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_common.tcl flow/eco_slew.tcl \
   flow/eco_setup_slack.tcl flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
-digest_top_eco_clock = flow/eco_clock.tcl flow/eco_common.tcl flow/route_retry.tcl flow/port_registers.tcl
 digest_top_eco_final = flow/eco_final.tcl flow/eco_common.tcl flow/route_retry.tcl flow/eco_hold.tcl flow/port_registers.tcl
 
 $(DIGESTS)/%: FORCE
@@ -197,9 +196,8 @@ eco_run_listing = rm -f $(TOP_FINAL)/$(2) $(TOP_FINAL)/$(2).drc; \
 # each step of the chain keeps its result (database, parasitics and constraints) in a folder of its
 # own, written whole or not at all, and the next step starts from that folder, so that a build that
 # is cut off goes on from the last step that ended; the chain's first step empties the folders
-# the third step's folder is the chain's result, from which the clock split starts, whose folder
-# the last step starts from, so that a change to either of those steps redoes only it and what
-# follows
+# the third step's folder is the chain's result, from which the last step starts, so that a change
+# to that step redoes only it
 TOP_STEPS = $(TOP_FINAL)/steps
 keep_step = rm -rf $(1) $(1).new; mkdir -p $(1).new && \
 	cp $(TOP_FINAL)/6_final.spef $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.odb $(1).new/ && mv $(1).new $(1)
@@ -223,16 +221,10 @@ $(TOP_CHAIN)/6_final.odb: $(TOP_STEPS)/2_slew/6_final.odb
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
 	$(call keep_step,$(TOP_CHAIN))
 
-# the clock split on the chain's result (flow/eco_clock.tcl), in a folder of its own
-$(TOP_STEPS)/4_clock/6_final.odb: $(TOP_CHAIN)/6_final.odb $(DIGESTS)/top_eco_clock
-	$(call eco_run_listing,eco_clock.tcl,6_eco_clock_reroute_nets.txt,6_eco_clock,$(TOP_CHAIN))
-	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
-	$(call keep_step,$(TOP_STEPS)/4_clock)
-
-# hold buffer removal on paths short of setup, setup and hold repair on the clock split's
-# extraction (flow/eco_final.tcl), then the final report and GDS
-$(TOP_FINAL)/6_final.gds: $(TOP_STEPS)/4_clock/6_final.odb $(DIGESTS)/top_eco_final
-	$(call eco_run_listing,eco_final.tcl,6_eco_final_reroute_nets.txt,6_eco_final,$(TOP_STEPS)/4_clock)
+# hold buffer removal on paths short of setup, setup and hold repair on the chain's extraction
+# (flow/eco_final.tcl), then the final report and GDS
+$(TOP_FINAL)/6_final.gds: $(TOP_CHAIN)/6_final.odb $(DIGESTS)/top_eco_final
+	$(call eco_run_listing,eco_final.tcl,6_eco_final_reroute_nets.txt,6_eco_final,$(TOP_CHAIN))
 	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac_eco.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_TOP) FLOW_VARIANT=eco run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
