@@ -135,7 +135,10 @@ Runs
        and a fetch of its ID together, a fetch at the edge that writes its
        entry after a release of its ID, a fetch held for a second primitive of
        a released ID, and 200 and 800 beats with a lane mask of their own and
-       no fetch, during which ``write_ready`` must stay high
+       no fetch, during which ``write_ready`` must stay high. A group of a
+       closed meshlet also starts at the edge of an allocation of it with 0
+       or 33 vertices, and must write nothing to the old chunks, which
+       another meshlet holds by then.
      -
    * - ``+test=random +seed=1``
      - six rounds of up to 20 concurrent meshlets with random sizes, masks,

@@ -242,8 +242,48 @@
     check_quiet_state("after the stray closes");
   endtask
 
+  // a first beat of a closed meshlet at the edge of an allocation of it with a bad vertex count: the beat
+  // is held until the allocation is dropped, then writes nothing, and the old chunks, now another meshlet's,
+  // keep their data
+  task automatic check_group_at_dropped_allocation();
+    longint start;
+    int     vertices[2] = '{0, 33};
+
+    setup_meshlet(20, 32);
+    push_close(20, no_gate());
+    wait_idle();
+    setup_meshlet(21, 32);
+    id_busy[700] = 1;
+    push_prim(700, 21, 0, 17, 31, after_writes());
+    wait_idle(8);
+
+    foreach (vertices[number]) begin
+      start = cycle + 4;
+      push_alloc(20, vertices[number], ingress_gate(start));
+      push_ingress_group(20, 2 + number, start);
+      wait_ingress_edge(start);
+      if (!alloc_fired || !write_fired) begin
+        fail($sformatf("allocation of meshlet 20 with %0d vertices and its first beat not accepted at one edge",
+                       vertices[number]));
+      end
+      wait_ingress_edge(start + 1);
+      if (write_ready) fail("write_ready high after a first beat accepted with its meshlet's allocation");
+      expect_errors(9'h00A, $sformatf("after a group of closed meshlet 20 at its allocation of %0d vertices",
+                                      vertices[number]));
+      clear_errors();
+    end
+
+    fetch_all_attributes(700);
+    expect_errors(9'h000, "after fetches of meshlet 21, which holds the old chunks of meshlet 20");
+    push_release(700, no_gate());
+    push_close(21, no_gate());
+    wait_idle();
+    check_quiet_state("after the groups at dropped allocations");
+  endtask
+
   task automatic run_ports_ingress();
     check_allocation_with_first_beat();
     check_group_after_close();
     check_close_queued_before_allocation();
+    check_group_at_dropped_allocation();
   endtask
