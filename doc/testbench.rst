@@ -138,7 +138,11 @@ Runs
        no fetch, during which ``write_ready`` must stay high. A group of a
        closed meshlet also starts at the edge of an allocation of it with 0
        or 33 vertices, and must write nothing to the old chunks, which
-       another meshlet holds by then.
+       another meshlet holds by then. Held fetches of a collision-free, a
+       two-way and a three-way colliding primitive, and two held fetches whose
+       primitives leave the queue in consecutive cycles with the younger
+       fetch's first, check that after the re-reads ``fetch_ready`` is low
+       only for the extra rounds
      -
    * - ``+test=random +seed=1``
      - six rounds of up to 20 concurrent meshlets with random sizes, masks,

@@ -163,11 +163,89 @@
     expect_errors(9'h000, "after the second primitive 42 was released");
   endtask
 
+  // after the re-read of a held fetch, fetch_ready is low only for its extra rounds, also when two held fetches
+  // have primitives that leave the queue in consecutive cycles
+  task automatic check_held_fetch_ready();
+    int     triangle[3][3];
+    int     extras[3];
+    int     lows[3];
+    longint start;
+    longint rise;
+    int     tag;
+    int     first;
+    int     second;
+
+    triangle = '{'{0, 1, 2}, '{0, 4, 1}, '{0, 4, 8}};
+    extras = '{0, 1, 2};
+    setup_meshlet(9, 32);
+
+    // one held fetch each, behind a group whose last beat comes late
+    foreach (triangle[number]) begin
+      if (model.collision_cycles(triangle[number][0], triangle[number][1], triangle[number][2]) != extras[number]) begin
+        fail($sformatf("collision count of primitive %0d disagrees with the plan", 60 + number));
+      end
+      id_busy[60 + number] = 1;
+      start = cycle + 4;
+      for (int comp = 0; comp < 3; comp++) push_beat(9, 6, comp, ALL_ONES, at_edge(start + comp));
+      push_beat(9, 6, 3, ALL_ONES, at_edge(start + 24));
+      push_prim(60 + number, 9, triangle[number][0], triangle[number][1], triangle[number][2], at_edge(start + 1));
+      tag = push_fetch(60 + number, 2, at_edge(start + 4));
+      wait_idle();
+      if (fetch_accept_at[tag] != start + 4 || live_cycle[60 + number] <= start + 4) begin
+        fail($sformatf("fetch of primitive %0d not held", 60 + number));
+      end
+      lows[number] = 0;
+      for (longint later = live_cycle[60 + number]; later < fetch_response_at[tag]; later++) begin
+        if (fetch_ready_trace[later]) break;
+        lows[number]++;
+      end
+    end
+    foreach (extras[number]) begin
+      if (lows[number] != lows[0] + extras[number]) begin
+        fail($sformatf("fetch_ready low for %0d cycles from the live report of held primitive %0d, %0d expected",
+                       lows[number], 60 + number, lows[0] + extras[number]));
+      end
+    end
+
+    // two held fetches, the younger one's primitive leaves the queue first
+    id_busy[70] = 1;
+    id_busy[71] = 1;
+    start = cycle + 4;
+    for (int comp = 0; comp < 3; comp++) push_beat(9, 6, comp, ALL_ONES, at_edge(start + comp));
+    push_beat(9, 6, 3, ALL_ONES, at_edge(start + 24));
+    push_prim(71, 9, 3, 5, 6, at_edge(start + 1));
+    push_prim(70, 9, 7, 9, 10, at_edge(start + 2));
+    first = push_fetch(70, 2, at_edge(start + 4));
+    second = push_fetch(71, 3, at_edge(start + 5));
+    wait_idle();
+    if (fetch_accept_at[first] != start + 4 || fetch_accept_at[second] != start + 5 ||
+        live_cycle[71] <= start + 5 || live_cycle[70] != live_cycle[71] + 1) begin
+      fail($sformatf("fetches of primitives 70 and 71 accepted at %0d and %0d, live at %0d and %0d, not as planned",
+                     fetch_accept_at[first], fetch_accept_at[second], live_cycle[70], live_cycle[71]));
+    end
+    rise = fetch_accept_at[second] + 1;
+    while (rise < fetch_response_at[second] && !fetch_ready_trace[rise]) rise++;
+    for (longint later = rise; later <= fetch_response_at[second]; later++) begin
+      if (!fetch_ready_trace[later]) begin
+        fail($sformatf("fetch_ready low at edge %0d after it rose at %0d behind the held fetches of 70 and 71", later,
+                       rise));
+        break;
+      end
+    end
+
+    for (int number = 0; number < 3; number++) push_release(60 + number, no_gate());
+    push_release(70, no_gate());
+    push_release(71, no_gate());
+    push_close(9, no_gate());
+    expect_errors(9'h000, "after held fetches of colliding primitives and two held fetches re-read in turn");
+  endtask
+
   task automatic run_ports_queue();
     clear_errors();
     check_release_beside_new_primitive();
     check_fetch_beside_new_primitive();
     check_fetch_at_written_entry();
     check_fetch_behind_reused_id();
+    check_held_fetch_ready();
     check_quiet_state("after the primitive, fetch and release ordering cases");
   endtask
