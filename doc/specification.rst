@@ -763,9 +763,21 @@ add. The drop analysis takes 3 mW for each 256x128 macro and 1 mW for each
 RTL freeze
 ----------
 
-The RTL is frozen at its content of commit ``92416ae``. A later change needs
+The RTL was frozen at its content of commit ``92416ae``. A later change needs
 a reason from a report, a review or a failing test, and the commit and this
-specification must give it. The sizes at the freeze are as follows.
+specification must give it.
+
+Directed cases of the ``ports`` run (Phonolite-MAC testbench) then failed on
+seven port rules, and the RTL was changed for them. The units changed are the
+write ingress and the allocator (an allocation, a close and a first beat at
+one edge, and groups after a close), the primitive queue (which use a queued
+head belongs to, and the view that the fetch and release side sees), the
+release queue and the fetch pipeline (a fetch or release at the edge of a
+primitive of its ID, and a fetch after a release of its ID), the macro port
+(partial rows at a beat every cycle) and the register port (``bist_fail``
+taken with the synchronized ``bist_done``). Each change was made with the
+case that failed before it. The sizes below are those at the freeze, before
+these changes, except where a row says otherwise.
 
 .. list-table::
    :header-rows: 1
