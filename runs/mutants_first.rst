@@ -113,3 +113,50 @@ allocator's fallback chunk search. At 32 chunks the class search has no index
 bits, so it sees the same free map as the fallback, whose result is used only
 when no chunk is free and no grant follows. Both are taken as equivalent at
 32 chunks, and neither is proved so by a tool.
+
+Round after the port rule changes
+---------------------------------
+
+The RTL changes made for the ``ports`` run's failing cases (Phonolite-MAC
+specification, RTL freeze) moved the draw. ``signoff run
+signoff/phonolite_mac.toml -j 4 --only coverage,mutants`` on commit
+``a22e9af`` (all of those changes in) passed both bars with two new
+survivors besides survivors 18 and 102 above::
+
+   note: survivor 0 (all): rtl/chunk_allocator.sv:157: u_chunk_allocator.granted[0] stuck at 1 in 'granted[0] && !pending_valid', in the logic of u_chunk_allocator.alloc_granted
+   note: survivor 108 (control): rtl/fetch_pipeline.sv:124: 'entry_rereading == 2'b00' stuck at 1 in '!fetch_ready && entry_rereading == 2'b00', in the logic of u_fetch_pipeline.reread_issue
+
+Survivor 0 releases a first beat held for an allocation that is then
+dropped as if the allocation had been granted, so the group writes through
+the meshlet's old chunk list. A case of the ``ports`` run now starts a
+group of a closed meshlet at the edge of an allocation of it with 0 and
+with 33 vertices, after the old chunks have gone to another meshlet, and
+checks ``ERROR`` (0x00A) and that meshlet's data. Survivor 108 re-reads a
+held fetch's entry a second time while the first re-read is in flight. The
+duplicate lookup counts as a request in the fetch pipeline's first stage, so
+``fetch_ready`` stays low for one more cycle a round. A case now holds
+fetches of a collision-free, a two-way and a three-way colliding primitive
+with identical timing and checks that ``fetch_ready`` is low only for the
+extra rounds. Both cases fail on the mutated bench (``+signoff_mutant=0``
+and ``=108``) and pass without a mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``a22e9af``
+     - ``b8a222d``
+   * - mutants caught, all modules
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 19 of 20
+   * - lines and branches covered
+     - 100%, 100%
+     - 100%, 100%
+   * - simulated time of the twelve runs
+     -
+     - 8.4 s
+
+Survivors 18 and 102 remain, for the reasons given above.

@@ -47,7 +47,7 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, commit bf8992e |
 | Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit bf8992e |
 | March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, commit bf8992e |
-| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit 16ab8d1 |
+| Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit b8a222d |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
