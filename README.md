@@ -43,10 +43,10 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, commit bf8992e |
-| Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, commit bf8992e |
-| Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit bf8992e |
-| March C- over 20 macros, start to done | at most 3,000 cycles | 2,585 | bench `bist`, commit bf8992e |
+| Fetch rate, collision-free, writes offered every cycle | 100% | 100% | bench `workload`, commit b8a222d |
+| Write rate during that fetch stream | 100% | 99% (open) | bench `workload`, commit b8a222d |
+| Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit b8a222d |
+| March C- over 20 macros, start to done | at most 3,000 cycles | 2,597 | bench `bist`, commit b8a222d |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit b8a222d |
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
