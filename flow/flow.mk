@@ -40,7 +40,7 @@ digest_bank_synth = flow/common.mk flow/attribute_bank/config.mk constraints/att
 digest_bank_place = $(PLACE_INPUTS) $(wildcard flow/attribute_bank/*.tcl) $(wildcard constraints/attribute_bank/*.sdc)
 digest_bank_route = $(ROUTE_INPUTS) flow/attribute_bank/route.mk constraints/attribute_bank/flow.sdc
 digest_bank_views = $(VIEW_INPUTS) constraints/attribute_bank/views.sdc constraints/attribute_bank/views_transitions.tcl
-digest_bank_eco = $(ECO_INPUTS)
+digest_bank_eco = $(ECO_INPUTS) flow/eco_bank.tcl flow/route_retry.tcl
 digest_top_rtl = $(SYNTH_INPUTS) flow/phonolite_mac/config.mk
 digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phonolite_mac/func.sdc
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
@@ -103,9 +103,18 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 # the routed database after the ECO stage is the final one
 eco-bank: $(BANK_FINAL)/6_eco_passes.done
 
+# a pass whose detailed route lists a net to reroute (flow/eco_bank.tcl) runs again from its input,
+# at most five times in all
+bank_eco_pass = mkdir -p $(BANK_FINAL); rm -f $(BANK_FINAL)/$(1)_reroute_nets.txt $(BANK_FINAL)/$(1)_reroute_nets.txt.drc; \
+	for attempt in 1 2 3 4 5; do \
+	  listed=$$(cat $(BANK_FINAL)/$(1)_reroute_nets.txt 2>/dev/null | wc -l); \
+	  $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_bank.tcl RUN_LOG_NAME_STEM=$(1)_$${attempt} \
+	    ECO_SOURCE_DIR=$(2) ECO_REROUTE_FILE=$(BANK_FINAL)/$(1)_reroute_nets.txt && break; \
+	  if [ $$attempt -eq 5 ] || [ $$(cat $(BANK_FINAL)/$(1)_reroute_nets.txt 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
+	done
+
 $(BANK_FINAL)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
-	$(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_SOURCE_DIR=$(BANK_RESULTS)
+	$(call bank_eco_pass,6_eco,$(BANK_RESULTS))
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
 
 # the ECO stage again on its own routed and extracted result while the flow's final report misses
@@ -117,8 +126,7 @@ $(BANK_FINAL)/6_eco_passes.done: $(BANK_FINAL)/6_final.gds
 	  report=$(BANK_WORK)/reports/asap7/attribute_bank/eco/6_final_slack.txt; \
 	  grep -q '(MET)\|(VIOLATED)' $$report || { echo "eco: no slack in $$report"; exit 1; }; \
 	  grep -q '(VIOLATED)' $$report || break; \
-	  $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_pass_$$pass \
-	    ECO_SOURCE_DIR=$(BANK_FINAL) || exit 1; \
+	  ( $(call bank_eco_pass,6_eco_pass_$${pass},$(BANK_FINAL)) ) || exit 1; \
 	  $(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
 	done
 	touch $@
