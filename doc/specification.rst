@@ -796,6 +796,15 @@ these changes, except where a row says otherwise.
      - 5,738 scan flops
      - 5,138.5 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed,
        55.9% routed
+   * - ``attribute_bank`` on the current RTL, routed (seventh pass, built by
+       ``make abstract-bank``, final database after four ECO passes)
+     - 24,696 after synthesis (sign-off's count), 25,778 placed besides taps
+     - 5,738 scan flops
+     - 4,949.7 um2 of cells, die 141.4 x 141.4 um, 52.6% utilization placed
+   * - ``phonolite_mac`` on the current RTL, synthesized
+     -
+     - 4,044
+     -
    * - ``phonolite_mac`` at 32 chunks, synthesized
      - 23,578 with its 8 macros
      - 3,985

@@ -352,3 +352,24 @@ figures before and after.
      - 0
      - 4,248.2 um2
      - `Top route <top_route.rst>`_
+   * - ``attribute_bank`` seventh pass, current RTL
+     - ``5389136``, flow ``f424e62``
+     - GDS after four ECO passes, views, a whole sign-off run: slack fails
+       by 1.2 ps at one input register, every other check passes
+     - -1.2 ps (sign-off)
+     - -1.3 ps (sign-off)
+     - +3.4 ps (sign-off)
+     - 0
+     - 0
+     - 4,949.7 um2
+     - `Partition route, seventh pass <bank_route_seventh.rst>`_
+   * - ``phonolite_mac`` tenth try, on the placed partition's views
+     - ``a22e9af``, flow ``5c0eadf``
+     - placement, in a build folder of its own, to judge the new top paths
+     - -93.1 ps
+     - -482.7 ps
+     - 
+     - 
+     - 
+     - 
+     - `Top route, tenth try <top_route_tenth.rst>`_

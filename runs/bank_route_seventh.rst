@@ -1,0 +1,148 @@
+Partition route, seventh pass
+=============================
+
+The partition was laid out again because its RTL changed after the freeze:
+the macro port now writes a partial row in two macro cycles, reading the old
+word in the first and merging it from the macro's held read data in the
+second (Phonolite-MAC specification, Write transpose and RTL freeze). The
+change puts a path from each macro's read data to its own write data. The
+flow files are those of the sixth pass, except that an ECO pass now runs
+again when its detailed route stops on a pin without access point.
+
+Build
+-----
+
+``make abstract-bank FLOW_CORES=10`` started at 15:22 from the files of
+commit ``5389136`` (the partition's RTL as it stands now), on an empty build
+folder. Its first ECO pass stopped twice on DRT-1231 at 17:12, after which
+``flow/eco_bank.tcl`` and the pass loop in ``flow/flow.mk`` (commit
+``f424e62``) were written and make was run again from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Time
+   * - synthesis
+     - 15:24
+     - 2 min
+   * - floorplan, placement, reports, picture
+     - 15:31
+     - 7 min
+   * - clock tree and repair
+     - 15:34
+     - 3 min
+   * - global route and repair
+     - 15:42
+     - 7.5 min
+   * - detailed route
+     - 16:46
+     - 64 min (17.8 GB peak); 19,905, 5,803, 4,791, 273, 29, 3, 3 and 0
+       violations
+   * - fill, final report, GDS, picture
+     - 16:50
+     - 4 min
+   * - first ECO pass, three runs, final report, GDS
+     - 18:11
+     - 58 min from the second start at 17:14
+
+The base database met setup at SS on the flow's final report (+1.91 ps at
+``write_data_q[194]``) and missed hold at FF by 15.8 ps
+(``write_row_q[16]``), where the sixth pass's base had read setup -38.5 ps.
+Placement had read setup -16.2 ps and global route -19.0 ps. The ECO stage
+then needed all four of its passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Edits
+     - Router violations by iteration
+     - Flow's final report after the pass
+   * - first (third run)
+     - 321 hold buffers on 265 endpoints, 674 cells to LVT, 16 leaves split,
+       634 nets rerouted
+     - 2,382, 270, 226, 10, 0
+     - setup -16.87 ps (``write_data_q[117]``), hold -18.42 ps at FF
+   * - second
+     - 5 hold buffers removed, 297 added on 292 endpoints, 320 cells to
+       LVT, one leaf split, 597 nets rerouted
+     - 1,786, 211, 193, 1, 0
+     - setup -15.01 ps (``write_data_q[242]``), hold -6.48 ps at FF
+       (``write_row_q[27]``)
+   * - third
+     - 6 hold buffers removed, 31 added on 29 endpoints, 70 cells to LVT,
+       66 nets rerouted
+     - 290, 63, 61, 5, 4, 0
+     - setup -1.30 ps (``write_data_q[54]``), hold +6.10 ps at FF
+   * - fourth
+     - 10 cells to LVT, one net rerouted
+     - 73, 41, 41, 3, 3, 0
+     - setup -1.21 ps at SS (``write_data_q[54]``), hold +3.30 ps at FF
+       (``write_data_q[142]``)
+
+Make then wrote the three timing views, one session a corner, and ended at
+19:39, 4 h 17 min after its first start (2 h 25 min from the second start,
+58 minutes of it in the first pass's three runs).
+
+The setup misses left after the second pass were all of one kind. On that
+database (``6_final.odb`` and its SPEF read again in ``sta`` with the flow's
+constraints), the worst setup path ran from the input ``write_data[242]``
+through five BUFx2 (two of them ECO hold buffers) to ``write_data_q[242]``,
+and the worst hold path from ``write_row[27]`` through six to
+``write_row_q[27]``. Those port registers hang on leaves with long wires:
+``clkbuf_leaf_11_clk_regs`` (30 sinks) took 95.5 ps at SS and 76.7 ps at
+FF, where ``clkbuf_leaf_8_clk_regs`` took 41.2 and 25.6 ps, so the leaf's
+delay is mostly wire and hardly scales between the corners. Its registers
+are clocked about 53 ps after the ports' reference at FF, which calls for
+hold delay that the SS setup budget of the input paths can barely carry.
+The ECO stage's leaf split covers only the write-transpose leaves. A split
+of the port registers' long leaves, as the ECO stage does for those, is the
+next change for this level.
+
+The picture is the final database, drawn by ``flow/save_image.tcl``:
+
+.. image:: attribute_bank_route_seventh.png
+   :width: 400
+
+Sign-off
+--------
+
+The whole sign-off run on this database (``signoff run
+signoff/attribute_bank.toml -j 4 --record``, 19:40 to 20:00 beside the top's
+placement and tree step) failed only its slack check::
+
+   FAIL  slack        52 of 54 items passed, 691 s
+           fail setup/func/SS: -0.001247 ns (at least 0), write_data[54] to write_data_q[54]$_DFF_P_/D; 2 of 12040 endpoints miss, by 0.001329 ns in all
+           fail setup/bist/SS: -0.001247 ns (at least 0), write_data[54] to write_data_q[54]$_DFF_P_/D; 2 of 12041 endpoints miss, by 0.001329 ns in all
+   SIGNOFF FAIL attribute_bank (not signed off): 26 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+DRC, LVS, equivalence with the synthesized netlist and with the RTL,
+crossings, gate simulation, clocks, electrical, IR drop and the bench all
+pass. The setup miss is the input path that the flow's last report showed,
+and it stands in ``signoff/pending`` as ``attribute_bank:slack``. Paths
+through the macros are estimates, because the macro has only a typical
+timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sixth pass (RTL at the freeze)
+     - Seventh pass (current RTL)
+   * - Setup at SS
+     - +5.5 ps
+     - -1.2 ps (``write_data_q[54]``, 2 endpoints)
+   * - Hold at FF
+     - +4.8 ps
+     - +3.4 ps
+   * - Cells after synthesis (sign-off's count)
+     -
+     - 24,696
+   * - Cell area
+     - 5,138.5 um2
+     - 4,949.7 um2
+   * - Power (sign-off's figure)
+     - 37.12 mW
+     - 36.31 mW

@@ -1,0 +1,42 @@
+Top route, tenth try
+====================
+
+The tenth try lays the top out on the current RTL, which changed after the
+freeze in the write ingress, the allocator, the primitive queue, the release
+queue, the fetch pipeline and the register port (Phonolite-MAC
+specification, RTL freeze). The flow files are those of the ninth try, less
+its clock split (``flow/eco_clock.tcl``), which names that layout's tree
+buffers and is no longer a step of ``make eco-top``.
+
+Synthesis and the scan chains
+-----------------------------
+
+The top's own cells synthesized (``make synth-top``, commit ``a22e9af``)
+to 4,044 flops, against 3,985 at the freeze. The changes add 32 write-side
+open bits and 4 control flops in the allocator and the ingress, 17 queue
+marks, 4 release reuse flags and, in the register port, a net 2 flops.
+Stitched after placement, the five core chains hold 796, 795, 796, 796 and
+796 flops and the register domain's chain 53, so every chain stays under
+800 and the core has 21 flops left before a sixth core chain would be
+needed.
+
+Placement on the placed partition's views
+-----------------------------------------
+
+To judge the new top paths before the partition was routed, the top was
+placed on the views of the placed partition (``make place-top`` with
+``BANK_VIEWS`` pointing at ``make bank-views-placed``'s folder, in a build
+folder of its own, 4 threads, 15:53 to 16:07). The placement report read::
+
+   cells 25736 (scan flops 4032, SLVT 0.0%), taps and macros excluded
+   setup WNS -93.1 ps, TNS -482.7 ps at the slow corner
+   bank_3/write_mask[2] (attribute_bank)  787.07  880.21  -93.14 (VIOLATED)
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  839.40  867.93  -28.54 (VIOLATED)
+
+The worst path runs from a meshlet's vertex count in the allocator through
+the write lookup's lane range into a partition's write mask, the path that
+led the ninth try's placement (-88.3 ps, ``bank_3/write_mask[0]``) and that
+its tree step and routing closed. ``write_ready`` is new on the list: its
+register now also compares an allocation accepted at the same edge with the
+beat's meshlet, a path from the west allocation pins. These figures are
+estimates on ideal clocks and the placed partition's views.

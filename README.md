@@ -10,29 +10,38 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, sixth pass, signed off](runs/attribute_bank_route_sixth.png)
+![Routed partition attribute_bank, seventh pass, on the current RTL](runs/attribute_bank_route_seventh.png)
 
-![Routed top phonolite_mac, ninth try, after its clock split and last ECO step](runs/phonolite_mac_route_ninth_eco.png)
+![Routed top phonolite_mac, ninth try, on the RTL at the freeze](runs/phonolite_mac_route_ninth_eco.png)
 
-The design is **not signed off** as a whole. The partition `attribute_bank`
-is: its sixth pass (`make abstract-bank FLOW_CORES=10`, 50 min from its routed
-database, `runs/bank_route_sixth.rst`) gave **SIGNOFF PASS** in a whole
-`signoff` run (27 checks passed, setup +5.5 ps, hold +4.8 ps). The top's
-latest try, the ninth, is built by `make eco-top` on the partition's views
-written as tables over the input transition, with a clock split and a last
-ECO step after its ECO chain. Its latest whole sign-off run
-(`runs/top_route.rst`) failed no check: it passed 27, DRC, LVS, routing, clocks (port register
-skew 38.2 ps at SS, 42.5 ps at FF against 44.4) and hold in every mode
-(+5.7 ps) among them, and left two open (SIGNOFF OPEN, not signed off).
-Setup at SS misses by 1.8 ps at one endpoint, `u_fetch_pipeline/fetch_ready`
-from a table SRAM's read data, and stays open in the pending list, as does
-the bench's write rate. Flat timing of that database found no pin over the
-slew limit and hold met, and setup -7.0 ps at SS.
-The eighth try, on the partition's scalar views, read setup +12.5 ps and hold
-+3.1 ps at sign-off after its last ECO step, but its run was cut off after
-the slack check and its database was replaced.
-The open items are listed in `signoff/pending` and below. The RTL is frozen at its
-content of commit 92416ae (specification, RTL freeze).
+The design is **not signed off**. The RTL changed after the freeze for seven
+port rules that directed cases of the bench's `ports` run found broken
+(specification, RTL freeze): the write ingress, allocator, primitive queue,
+release queue, fetch pipeline and register port at the top, and the macro
+port in the partition. Every bench run, coverage (100% of lines and
+branches) and the mutant bars pass on the changed RTL, and CI passes.
+Layout figures that name the top's ninth try or the partition's sixth or an
+earlier pass were measured on the RTL before these changes.
+
+The partition `attribute_bank` has been laid out again on the current RTL
+(seventh pass, `make abstract-bank FLOW_CORES=10`,
+`runs/bank_route_seventh.rst`). Its whole `signoff` run failed only
+the slack check: setup misses by 1.2 ps (estimate) at SS on two endpoints,
+the input register `write_data_q[54]` behind hold buffers on a clock leaf
+with a long wire, and stands in `signoff/pending`. DRC, LVS, equivalence,
+crossings, gate simulation, clocks and IR drop pass, and hold is met
+(+3.4 ps, estimate). The sixth pass, on the RTL at the freeze, had given
+SIGNOFF PASS (`runs/bank_route_sixth.rst`).
+
+The top has not yet been laid out on the current RTL. Its placement on the
+placed partition's views read setup -93.1 ps (estimate) before the tree,
+into `bank_3/write_mask[2]`, as the ninth try's placement did (-88.3 ps),
+whose routed base then came to -14.6 ps. The tenth try
+(`runs/top_route_tenth.rst`) was started on the seventh pass's views. A full
+top build takes longer than a session on this machine. The ninth try's
+clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
+is no longer a step of the build. It stays in the tree and runs on the
+files of commit 7d23b0b.
 
 ## Targets
 
@@ -51,9 +60,9 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Setup WNS at SS, partition | 0 | +5.5 ps (estimate) | `runs/bank_route_sixth.rst` (flow a14c773) |
-| Hold WNS, partition | 0 | +4.8 ps (estimate) | `runs/bank_route_sixth.rst` |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | `runs/bank_route_sixth.rst` |
+| Setup WNS at SS, partition | 0 | -1.2 ps on 2 endpoints (open, estimate) | `runs/bank_route_seventh.rst`, seventh pass (flow f424e62) |
+| Hold WNS, partition | 0 | +3.4 ps (estimate) | `runs/bank_route_seventh.rst` |
+| Partition sign-off, every check | SIGNOFF PASS | 26 checks passed, slack failed (open) | `runs/bank_route_seventh.rst` |
 | Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
 | Port register skew, partition | 44.4 ps | 20.5 ps (estimate) | `runs/bank_route_fifth.rst` |
@@ -69,22 +78,28 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 
 ## What is open
 
-- Top setup at SS: -1.8 ps at sign-off in `func` and `bist` at
-  `u_fetch_pipeline/fetch_ready`, from `u_table_ram_0`'s read data through
-  an AO22x1 at 67 ps of slew, which the last step's slow-edge rule (over
-  100 ps) does not reach.
-- Skew over both levels, 146.5 ps against 100 (own target).
-- Flat timing: setup -7.0 ps at SS at `u_table_ram_0/raddr_in[1]`, which
-  sign-off reads as met on the partition's views.
-- SRAM setup margin against 45 ps at the table: inputs -7.0 ps, outputs
-  -1.8 ps (own target).
-- The bench's write rate, 99% against 100%.
-- Placed cells, 164,679 routed standard cells against the plan's 104,000.
+- The top on the current RTL: the tenth try is started, and its routing,
+  ECO chain, whole sign-off run, flat timing and targets are to come. Every
+  top figure in the table above is of the ninth try, on the RTL at the
+  freeze.
+- Partition setup at SS: -1.2 ps at sign-off on two input registers
+  (`write_data_q[54]`), whose clock leaf has a long wire and whose input
+  paths carry hold buffers. A split of such leaves in the ECO stage is the
+  next change.
+- On the ninth try (RTL at the freeze): top setup -1.8 ps at
+  `u_fetch_pipeline/fetch_ready`, skew over both levels 146.5 ps against
+  100 (own target), flat timing setup -7.0 ps at
+  `u_table_ram_0/raddr_in[1]`, and SRAM setup margin at the table against
+  45 ps, inputs -7.0 ps and outputs -1.8 ps (own target, estimates).
+- The bench's write rate during a fetch stream, 99% against 100%.
+- Placed cells, 164,679 routed standard cells on the ninth try against the
+  plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
-  invocation from a clean checkout; on this machine the top alone takes
-  about seven hours from placement to its last ECO step, so a build is
-  taken over more than one session, each `make` going on from the last
-  stage that ended.
+  invocation from a clean checkout. On this machine the partition's
+  seventh pass took 4 h 17 min on 10 threads from an empty build folder,
+  with one restart of its first ECO pass, and the top takes about seven hours
+  from placement to its last ECO step, so a build is taken over more than
+  one session, each `make` going on from the last stage that ended.
 
 ## Tools
 
