@@ -543,9 +543,10 @@ Resets
    * - ``rst_n`` released
      - the table's live bits are cleared in 128 cycles, after which the core
        readies rise and ``STATUS`` bit 0 is set. Counting the first edge that
-       samples ``rst_n`` high as edge 1, the readies are high from edge 131,
-       so the first transfer is accepted at edge 132 (133 if the reset
-       synchronizer resolves late). A transfer offered in the first cycle
+       samples ``rst_n`` high as edge 0, ``STATUS`` bit 0 is set at edge 130
+       and the readies rise at edge 131, so the first transfer is accepted at
+       edge 132 (one edge later for each if the reset synchronizer resolves
+       late). A transfer offered in the first cycle
        after the release is accepted once ready rises.
    * - register access while the core is in reset or clearing the table
      - completes with ``reg_rdata`` 0xFFFFFFFF, and a write is ignored

@@ -417,8 +417,9 @@ The table holds one 32-bit entry per primitive in four ``fakeregfile_128x64``
 macros (macro ``prim[2:1]``, row ``prim[9:3]``, half ``prim[0]``), with the
 live bit in bit 31 and the three slots in bits 26:0. After reset every row is
 written to zero, and ``core_ready`` rises 129 cycles after the synchronized
-reset is released, which is 131 cycles after the first edge that samples
-``rst_n`` high. Inserts always win the write port.
+reset is released, which is 130 cycles after the first edge that samples
+``rst_n`` high. The port readies are registered from it and rise one cycle
+later. Inserts always win the write port.
 
 A release goes into an arrival register and then a ring of four entries. Its
 wait set, the queued primitives of its ID, is taken from the queue entries in

@@ -40,3 +40,23 @@ its tree step and routing closed. ``write_ready`` is new on the list: its
 register now also compares an allocation accepted at the same edge with the
 beat's meshlet, a path from the west allocation pins. These figures are
 estimates on ideal clocks and the placed partition's views.
+
+Placement on the partition's seventh-pass views
+-----------------------------------------------
+
+``make route-top FLOW_CORES=14`` started at 19:40 from the files of commit
+``f424e62`` on the seventh pass's views (slew tables), with the top's
+synthesized netlist of 15:41. Placement ended at 19:49::
+
+   cells 25757 (scan flops 4032, SLVT 0.0%), taps and macros excluded
+   utilization 81.9% (cells with taps 3690.7 um2, macros 81081.3 um2, core 103553.9 um2)
+   setup WNS -97.3 ps, TNS -1570.4 ps at the slow corner
+   bank_3/write_mask[2] (attribute_bank)  730.53  827.85  -97.33 (VIOLATED)
+
+The worst path is the same write-mask path as on the placed views. The
+routed partition's view charges its own clock tree (149.2 ps, ``macro clock
+tree delay``) against the pin's clock, less a setup of -17.6 ps, so the
+write-mask inputs are required 131.6 ps before the pin's clock edge, where
+the placed partition's view asked 75.0 ps. The top's tree later brings the
+partition pins' clock early to allow for this, which the ideal clocks of
+placement leave out.
