@@ -60,3 +60,35 @@ write-mask inputs are required 131.6 ps before the pin's clock edge, where
 the placed partition's view asked 75.0 ps. The top's tree later brings the
 partition pins' clock early to allow for this, which the ideal clocks of
 placement leave out.
+
+Tree step
+---------
+
+The tree step ended at 20:09, 20 minutes after placement. The block balance
+step brought the registers' mean from 540.2 ps (ungated trunk) to 476.1 ps
+against the partitions' sinks at 475.9 ps. The port register step moved 33
+of 1,650 port registers and left 72 beyond its 24.4 ps tolerance around
+their mean of 482.9 ps (the ninth try: 36 moved, 63 left); the late ones sit
+in the release queue, the fetch pipeline and the primitive table's live
+report at 572 to 589 ps, and the write ingress's early ones at 435 ps. After
+the step's repair the flow read::
+
+   worst slack max -112.27
+   worst slack min -41.09
+   tns max -2662.93
+
+Global route
+------------
+
+Global route and its repair ended at 20:15 with no overflow (M3 the fullest
+layer at 38.7%, 484,477 um of wire). The repair's last line read::
+
+   final |       0 |     438 |      124 |      3 |    48 |    +0.0% |  -62.736 |  -100570.1 |     -130.5 |     60 | u_write_ingress/write_ready$_SDFF_PN0_/D
+
+that is, setup -62.7 ps on 60 endpoints (-130.5 ps over the endpoints),
+and the hold repair's last line +1.6 ps. The ninth try had read -175.3 ps
+here. The worst endpoint is now ``write_ready``, whose register compares an
+allocation accepted at the same edge with the beat's meshlet, a path from
+the west allocation pins, and which the tree clocks early (435.5 ps against
+the port registers' mean of 482.9 ps). Detailed routing started at 20:15 on
+14 threads.
