@@ -37,8 +37,10 @@ The top has not yet been laid out on the current RTL. Its placement on the
 placed partition's views read setup -93.1 ps (estimate) before the tree,
 into `bank_3/write_mask[2]`, as the ninth try's placement did (-88.3 ps),
 whose routed base then came to -14.6 ps. The tenth try
-(`runs/top_route_tenth.rst`) was started on the seventh pass's views. A full
-top build takes longer than a session on this machine. The ninth try's
+(`runs/top_route_tenth.rst`) was started on the seventh pass's views and
+reached detailed routing: global route read setup -62.7 ps (estimate) at
+`u_write_ingress/write_ready` with no overflow, where the ninth try read
+-175.3 ps. A full top build takes longer than a session on this machine. The ninth try's
 clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
 is no longer a step of the build. It stays in the tree and runs on the
 files of commit 7d23b0b.
