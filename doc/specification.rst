@@ -331,8 +331,9 @@ The meshlet table is read through one-hot select registers in the allocator,
 which give the write-side open bit (see `Allocator`_) and the vertex count as
 full quads and tail lanes. The lane range check is registered, so
 ``WRITE_LANE`` is set one cycle after ``WRITE_ORDER`` and ``WRITE_MESHLET`` of
-the same beat. The top holds 3,973 scan flops at 32 chunks, 53 of them in the
-register domain.
+the same beat. The top holds 4,032 scan flops at 32 chunks, 53 of them in the
+register domain, so its five core chains have room for 21 more (tenth try's
+placement).
 
 Allocator
 ---------
