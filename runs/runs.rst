@@ -375,12 +375,12 @@ figures before and after.
      - `Top route, tenth try <top_route_tenth.rst>`_
    * - ``phonolite_mac`` tenth try, on the seventh-pass views
      - ``a22e9af``, flow ``f424e62``
-     - placement, tree and global route by ``make route-top``; detailed
-       routing started
-     - -62.7 ps
-     - -130.5 ps
-     - +1.6 ps
+     - placement, tree, global and detailed route, GDS by ``make
+       route-top``; global route read -62.7 ps (TNS -130.5 ps)
+     - -25.2 ps
+     - -44.2 ps
+     - -10.8 ps
      - 0
-     - 
+     - 0
      - 
      - `Top route, tenth try <top_route_tenth.rst>`_

@@ -92,3 +92,26 @@ allocation accepted at the same edge with the beat's meshlet, a path from
 the west allocation pins, and which the tree clocks early (435.5 ps against
 the port registers' mean of 482.9 ps). Detailed routing started at 20:15 on
 14 threads.
+
+Detailed route and the routed base
+----------------------------------
+
+Detailed routing took 41 minutes on 14 threads (24.8 GB peak), with
+11,313, 2,058, 1,426, 40, 3, 3 and 0 violations, and make wrote the GDS and
+the picture at 20:59. The flow's final report on the routed, extracted base
+(``6_final_slack.txt``, ``6_final_clock.txt``)::
+
+   tns max -44.22
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1213.29 1238.49  -25.20 (VIOLATED)
+   u_write_ingress/error_set[1]$_SDFF_PN0_/SI (SDFHx1_ASAP7_75t_L)  524.60  526.22    1.62 (MET)
+   u_write_ingress/lane_tail_lanes[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  394.08  383.24  -10.84 (VIOLATED)
+
+that is, setup -25.2 ps at SS at ``write_ready`` (the ninth try's base:
+-14.6 ps at ``fetch_ready``), hold +1.6 ps at SS and -10.8 ps at FF. ``clk``
+latency at SS runs from 225.4 ps (``bank_0/clk``) to 578.8 ps. The static
+drop reads 6.8 mV on VDD and 8.3 mV on VSS at SS. These are estimates on
+the typical-only macro views. The ECO chain (``make eco-top``) was started
+on this database at 21:01.
+
+.. image:: phonolite_mac_route_tenth.png
+   :width: 400

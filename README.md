@@ -12,7 +12,7 @@ levels.
 
 ![Routed partition attribute_bank, seventh pass, on the current RTL](runs/attribute_bank_route_seventh.png)
 
-![Routed top phonolite_mac, ninth try, on the RTL at the freeze](runs/phonolite_mac_route_ninth_eco.png)
+![Routed top phonolite_mac, tenth try before its ECO chain, on the current RTL](runs/phonolite_mac_route_tenth.png)
 
 The design is **not signed off**. The RTL changed after the freeze for seven
 port rules that directed cases of the bench's `ports` run found broken
@@ -38,9 +38,10 @@ placed partition's views read setup -93.1 ps (estimate) before the tree,
 into `bank_3/write_mask[2]`, as the ninth try's placement did (-88.3 ps),
 whose routed base then came to -14.6 ps. The tenth try
 (`runs/top_route_tenth.rst`) was started on the seventh pass's views and
-reached detailed routing: global route read setup -62.7 ps (estimate) at
-`u_write_ingress/write_ready` with no overflow, where the ninth try read
--175.3 ps. A full top build takes longer than a session on this machine. The ninth try's
+is routed: its base read setup -25.2 ps (estimate) at SS at
+`u_write_ingress/write_ready`, whose register now also compares an
+allocation at the same edge with the beat's meshlet, and hold -10.8 ps at
+FF, before its ECO chain (the ninth try's base: -14.6 ps). A full top build takes longer than a session on this machine. The ninth try's
 clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
 is no longer a step of the build. It stays in the tree and runs on the
 files of commit 7d23b0b.
@@ -80,8 +81,9 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 
 ## What is open
 
-- The top on the current RTL: the tenth try is started, and its routing,
-  ECO chain, whole sign-off run, flat timing and targets are to come. Every
+- The top on the current RTL: the tenth try is routed (setup -25.2 ps at
+  SS, hold -10.8 ps at FF on its base), and its ECO chain, whole sign-off
+  run, flat timing and targets are to come. Every
   top figure in the table above is of the ninth try, on the RTL at the
   freeze.
 - Partition setup at SS: -1.2 ps at sign-off on two input registers
