@@ -115,3 +115,32 @@ on this database at 21:01.
 
 .. image:: phonolite_mac_route_tenth.png
    :width: 400
+
+ECO stage
+---------
+
+The chain's first step, the shared ECO stage (``flow/eco_top.tcl``), ended
+at 21:37 after 36 minutes. It removed 6 hold buffers, added 303 on 292
+endpoints, swapped no cell to LVT, split or buffered 12 clock leaves and
+rerouted 581 nets (router violations 1,205, 302, 279, 3, 2, 2, 0). Two
+table read addresses stayed short of its 12 ps hold target for their setup
+slack::
+
+   eco_hold:   u_primitive_table/u_table_ram_2/u_macro/raddr_in[6] hold 7.4 ps, setup 53.4 ps
+   eco_hold:   u_primitive_table/u_table_ram_0/u_macro/raddr_in[6] hold 8.3 ps, setup 39.4 ps
+
+The flow's final report after the step::
+
+   tns max -213.82
+   u_fetch_pipeline/fetch_not_live$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1361.46 1400.49  -39.03 (VIOLATED)
+   u_fetch_pipeline/lookup_prim[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  549.97  542.86   -7.11 (VIOLATED)
+   u_fetch_pipeline/lookup_prim[1]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  395.65  347.17  -48.48 (VIOLATED)
+
+Setup fell from -25.2 to -39.0 ps, now at ``fetch_not_live``, and hold at
+FF from -10.8 to -48.5 ps at a fetch pipeline register's scan input. The
+step's own estimate before routing had read setup -32.6 ps and hold +7.4
+ps, so the hold miss comes with the routed clock splits, whose new leaf
+nets the step times without parasitics, as on the partition's first split.
+The slew step started on this result at 21:37; the session's time ran out
+before the chain could end, and each step keeps its folder for the next
+``make eco-top``.

@@ -41,7 +41,10 @@ whose routed base then came to -14.6 ps. The tenth try
 is routed: its base read setup -25.2 ps (estimate) at SS at
 `u_write_ingress/write_ready`, whose register now also compares an
 allocation at the same edge with the beat's meshlet, and hold -10.8 ps at
-FF, before its ECO chain (the ninth try's base: -14.6 ps). A full top build takes longer than a session on this machine. The ninth try's
+FF, before its ECO chain (the ninth try's base: -14.6 ps). The chain's
+first step read setup -39.0 ps and hold -48.5 ps at FF, at a scan input
+behind one of its clock leaf splits, and the chain goes on in the next
+build. A full top build takes longer than a session on this machine. The ninth try's
 clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
 is no longer a step of the build. It stays in the tree and runs on the
 files of commit 7d23b0b.
