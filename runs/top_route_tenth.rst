@@ -141,6 +141,17 @@ FF from -10.8 to -48.5 ps at a fetch pipeline register's scan input. The
 step's own estimate before routing had read setup -32.6 ps and hold +7.4
 ps, so the hold miss comes with the routed clock splits, whose new leaf
 nets the step times without parasitics, as on the partition's first split.
-The slew step started on this result at 21:37; the session's time ran out
-before the chain could end, and each step keeps its folder for the next
-``make eco-top``.
+The slew step (``flow/eco_slew.tcl``) followed from 21:37 to 22:09. It added
+109 hold buffers on 91 endpoints, moved 3 input port buffers to their pins,
+mended 9 slew violations with 9 buffers and rerouted 223 nets (router
+violations 576, 175, 176, 4, 0). Its final report::
+
+   tns max -209.57
+   u_fetch_pipeline/fetch_not_live$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1361.27 1399.31  -38.04 (VIOLATED)
+   u_write_ingress/bank_write_attr[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  483.32  497.87   14.56 (MET)
+   u_fetch_pipeline/entry_prim[18]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  399.69  375.71  -23.98 (VIOLATED)
+
+Hold at FF came back from -48.5 to -24.0 ps, again at a fetch pipeline scan
+input, and setup stands at -38.0 ps at ``fetch_not_live``. The shift step
+started at 22:09; the session's time ran out before the chain could end,
+and each step keeps its folder for the next ``make eco-top``.

@@ -43,7 +43,8 @@ is routed: its base read setup -25.2 ps (estimate) at SS at
 allocation at the same edge with the beat's meshlet, and hold -10.8 ps at
 FF, before its ECO chain (the ninth try's base: -14.6 ps). The chain's
 first step read setup -39.0 ps and hold -48.5 ps at FF, at a scan input
-behind one of its clock leaf splits, and the chain goes on in the next
+behind one of its clock leaf splits, and its slew step setup -38.0 ps at
+`fetch_not_live` and hold -24.0 ps at FF; the chain goes on in the next
 build. A full top build takes longer than a session on this machine. The ninth try's
 clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
 is no longer a step of the build. It stays in the tree and runs on the
