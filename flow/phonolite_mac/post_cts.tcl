@@ -1,3 +1,9 @@
+# upper tree nets whose loads' arrival spreads by more than TREE_SPLIT_SPREAD ps get a copy of their
+# driver for the late loads, ahead of the shared steps, which then balance the tree as split
+# (flow/tree_split.tcl)
+source $::env(FLOW_DIR)/tree_split.tcl
+tree_split $::env(TREE_SPLIT_SPREAD) 3
+
 # the shared clock tree steps and their repair, with the register domain's chain left out of the
 # repair constraints until its shift clock is balanced below
 set ::shift_clock_pending 1

@@ -8,6 +8,11 @@ export ADDITIONAL_GDS += $(BANK_GDS)
 # top registers balanced to the partition's mean register latency at SS, as its views were written
 export BLOCK_CLOCK_LATENCY = attribute_bank $(shell cat $(BANK_VIEWS)/attribute_bank_latency.txt)
 
+# upper tree nets split where their tree buffer loads' arrival spreads by more than this (ps), a fifth
+# of the port registers' 44.4 ps skew limit; on the tenth try's tree, on placement parasitics, the
+# widest spread was 95.4 ps and five splits in two rounds left at most 19.1 ps
+export TREE_SPLIT_SPREAD = 20
+
 # register domain's clock multiplexer: instance, shift clock input, functional clock input
 export SHIFT_CLOCK_MUX = u_reg_clock_mux/u_mux B1 A1
 # the shared clock tree steps, then the register domain's shift clock balanced and its chain repaired
