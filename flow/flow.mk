@@ -41,6 +41,7 @@ digest_bank_place = $(PLACE_INPUTS) $(wildcard flow/attribute_bank/*.tcl) $(wild
 digest_bank_route = $(ROUTE_INPUTS) flow/attribute_bank/route.mk constraints/attribute_bank/flow.sdc
 digest_bank_views = $(VIEW_INPUTS) constraints/attribute_bank/views.sdc constraints/attribute_bank/views_transitions.tcl
 digest_bank_eco = $(ECO_INPUTS) flow/eco_bank.tcl flow/route_retry.tcl
+digest_bank_eco_final = flow/eco_bank_final.tcl flow/eco_removal.tcl flow/eco_common.tcl flow/route_retry.tcl
 digest_top_rtl = $(SYNTH_INPUTS) flow/phonolite_mac/config.mk
 digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phonolite_mac/func.sdc
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
@@ -48,7 +49,8 @@ digest_top_route = $(ROUTE_INPUTS) flow/tree_split.tcl flow/phonolite_mac/route.
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
 digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_common.tcl flow/eco_slew.tcl \
   flow/eco_setup_slack.tcl flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
-digest_top_eco_final = flow/eco_final.tcl flow/eco_common.tcl flow/route_retry.tcl flow/eco_hold.tcl flow/port_registers.tcl
+digest_top_eco_final = flow/eco_final.tcl flow/eco_removal.tcl flow/eco_common.tcl flow/route_retry.tcl flow/eco_hold.tcl \
+  flow/port_registers.tcl
 
 $(DIGESTS)/%: FORCE
 	@mkdir -p $(@D)
@@ -100,41 +102,55 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
-# the routed database after the ECO stage is the final one
-eco-bank: $(BANK_FINAL)/6_eco_passes.done
+# the ECO passes, then a last step on their result; the last step's database is the final one
+eco-bank: $(BANK_FINAL)/6_eco_final.done
 
 # a pass whose detailed route lists a net to reroute (flow/eco_bank.tcl) runs again from its input,
 # at most five times in all
 bank_eco_pass = mkdir -p $(BANK_FINAL); rm -f $(BANK_FINAL)/$(1)_reroute_nets.txt $(BANK_FINAL)/$(1)_reroute_nets.txt.drc; \
 	for attempt in 1 2 3 4 5; do \
 	  listed=$$(cat $(BANK_FINAL)/$(1)_reroute_nets.txt 2>/dev/null | wc -l); \
-	  $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_bank.tcl RUN_LOG_NAME_STEM=$(1)_$${attempt} \
+	  $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(3) RUN_LOG_NAME_STEM=$(1)_$${attempt} \
 	    ECO_SOURCE_DIR=$(2) ECO_REROUTE_FILE=$(BANK_FINAL)/$(1)_reroute_nets.txt && break; \
 	  if [ $$attempt -eq 5 ] || [ $$(cat $(BANK_FINAL)/$(1)_reroute_nets.txt 2>/dev/null | wc -l) -le $$listed ]; then exit 1; fi; \
 	done
 
-$(BANK_FINAL)/6_final.gds: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
-	$(call bank_eco_pass,6_eco,$(BANK_RESULTS))
+$(BANK_FINAL)/6_eco.done: $(BANK_RESULTS)/6_final.gds $(DIGESTS)/bank_eco
+	$(call bank_eco_pass,6_eco,$(BANK_RESULTS),eco_bank.tcl)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
 
 # the ECO stage again on its own routed and extracted result while the flow's final report misses
 # setup or hold, at most three more times: its clock split comes after its hold edits, and the
 # split's new nets have no parasitics until routed (on the partition's first split, 88 scan inputs
-# then missed hold at FF by up to 14.5 ps at sign-off)
-$(BANK_FINAL)/6_eco_passes.done: $(BANK_FINAL)/6_final.gds
+# then missed hold at FF by up to 14.5 ps at sign-off); the passes' result (database, parasitics and
+# constraints) is kept in a folder of its own, from which the last step starts
+BANK_STEPS = $(BANK_FINAL)/steps
+$(BANK_STEPS)/passes/6_final.odb: $(BANK_FINAL)/6_eco.done
 	for pass in 2 3 4; do \
 	  report=$(BANK_WORK)/reports/asap7/attribute_bank/eco/6_final_slack.txt; \
 	  grep -q '(MET)\|(VIOLATED)' $$report || { echo "eco: no slack in $$report"; exit 1; }; \
 	  grep -q '(VIOLATED)' $$report || break; \
-	  ( $(call bank_eco_pass,6_eco_pass_$${pass},$(BANK_FINAL)) ) || exit 1; \
+	  ( $(call bank_eco_pass,6_eco_pass_$${pass},$(BANK_FINAL),eco_bank.tcl) ) || exit 1; \
 	  $(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds || exit 1; \
 	done
+	rm -rf $(BANK_STEPS)/passes $(BANK_STEPS)/passes.new; mkdir -p $(BANK_STEPS)/passes.new && \
+	  cp $(BANK_FINAL)/6_final.spef $(BANK_FINAL)/6_1_fill.sdc $(BANK_FINAL)/6_final.odb $(BANK_STEPS)/passes.new/ && \
+	  mv $(BANK_STEPS)/passes.new $(BANK_STEPS)/passes
+
+# hold buffer removal on paths from the partition's inputs that are short of setup
+# (flow/eco_bank_final.tcl), then the final report and GDS
+$(BANK_FINAL)/6_eco_final.done: $(BANK_STEPS)/passes/6_final.odb $(DIGESTS)/bank_eco_final
+	$(call bank_eco_pass,6_eco_final,$(BANK_STEPS)/passes,eco_bank_final.tcl)
+	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
+	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank_eco.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
+	  $(FLOW_BANK) FLOW_VARIANT=eco run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
 
 # one session a corner, from the final database
 abstract-bank: $(BANK_VIEWS)/attribute_bank.lef
 
-$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_passes.done $(DIGESTS)/bank_views
+$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_final.done $(DIGESTS)/bank_views
 	mkdir -p $(BANK_VIEWS)
 	for corner in slow typical fast; do \
 	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \

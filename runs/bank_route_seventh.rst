@@ -146,3 +146,114 @@ timing view.
    * - Power (sign-off's figure)
      - 37.12 mW
      - 36.31 mW
+
+Last ECO step
+-------------
+
+The two setup misses were input paths whose hold had room that the ECO
+passes could not give back: they remove a hold buffer only where 10 ps of
+hold stays (``HOLD_SLACK_MARGIN``) and add them below 6 ps, the margin by
+which flat timing reads hold inside a block worse than the block alone. On
+the fourth pass's database (``6_final.odb`` and its SPEF read again with the
+flow's constraints), both registers hang on ``clkbuf_leaf_12_clk_regs``,
+whose feed wire from ``clkbuf_1_1__f_clk_regs`` gives it 76.6 ps at SS and
+76.0 ps at FF, so they are clocked 15.6 ps before the register at the mean
+at SS and 54.3 ps after it at FF. Hold at FF then asks for about 70 ps of
+buffers on the input path, which take about 160 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Buffers on the input path
+     - Setup at SS
+     - Hold at FF
+   * - ``write_data_q[54]``
+     - 8 BUFx2 (port buffer, four of the flow's, three of the ECO passes')
+     - -1.2 ps
+     - +15.9 ps
+   * - ``write_data_q[23]``
+     - 8 BUFx2, as above
+     - -0.0 ps
+     - +15.4 ps
+
+A path from a partition input is judged at the top on the partition's
+timing views, against the top's own drivers, where the top's ECO steps
+hold to their own 12 ps target; the 6 ps margin for flat timing concerns
+paths inside the block. A last step after the passes
+(``flow/eco_bank_final.tcl``, commit of this record) therefore removes, on
+each path from an input within 5 ps of setup, the hold buffer whose removal
+leaves the most hold slack, where at least 3 ps stay, against the 0.5 ps by
+which the flow's extraction and sign-off read hold apart. The removal is the
+top's last step's (``flow/eco_removal.tcl``, moved there unchanged from
+``flow/eco_final.tcl``) with a filter on the path's start. The passes'
+result is now kept in a folder of its own (``steps/passes``), from which the
+last step starts.
+
+``make eco-bank FLOW_CORES=10`` ran the step from 22:51 to 23:20 in a build
+folder of its own (the top's ECO chain read the seventh pass's views at the
+time), on the fourth pass's database copied into ``steps/passes``. It
+removed ten hold buffers on ten input paths, with 4.7 to 6.9 ps of hold left
+by its estimate, and rerouted ten nets (router violations 71, 36, 36, 3, 2, 2, 0)::
+
+   eco bank final: write_data_q[54]$_DFF_P_/D setup -1.2 ps, eco_hold_31312021 removed (9.3 ps at FF), hold left about 6.6 ps
+   eco bank final: write_data_q[23]$_DFF_P_/D setup -0.0 ps, eco_hold_31612024 removed (9.7 ps at FF), hold left about 5.7 ps
+   eco bank final: 10 hold buffers removed
+
+The flow's final report then read setup +4.73 ps at SS (``write_attr_q[1]``)
+and hold +3.51 ps at FF (``write_data_q[142]``, a path the step did not
+touch). ``make abstract-bank`` wrote the three views (23:22), whose LEF is
+the same as the fourth pass's and whose mean register latency reads
+213.5 ps against 213.1. The picture is the final database:
+
+.. image:: attribute_bank_route_seventh_final.png
+   :width: 400
+
+Sign-off after the last step
+----------------------------
+
+The whole run (``signoff run signoff/attribute_bank.toml -j 2 --record``,
+23:33 to 00:12, beside the top's eleventh try) passed every check but one:
+the slack check failed only because nothing failed under the pending row
+``attribute_bank:slack`` any more::
+
+   FAIL  slack        54 of 55 items passed, 1374 s
+           fail pending/*: nothing fails under the pending row attribute_bank:slack: remove the row
+
+With the row removed, the whole run was made again
+(``signoff run signoff/attribute_bank.toml -j 4 --record``, 00:14 to 00:37)::
+
+   PASS  slack        54 of 54 items passed, 472 s
+   PASS  drc          3 of 3 items passed, 1312 s
+   PASS  mutants      2 of 2 items passed, 1402 s
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth pass
+     - After the last step
+   * - Setup at SS
+     - -1.2 ps (``write_data_q[54]``, 2 endpoints)
+     - +5.1 ps (``write_attr[1]`` to ``write_attr_q[1]``)
+   * - Hold at FF
+     - +3.4 ps
+     - +3.6 ps (``write_data[142]`` to ``write_data_q[142]``)
+   * - Port register skew
+     - 26.5 ps (``write_data_q[23]``)
+     - 29.2 ps at FF, 26.1 ps at SS (``write_data_q[23]``)
+   * - Cell area
+     - 4,949.7 um2
+     - 4,948.9 um2
+   * - Power (sign-off's figure)
+     - 36.31 mW
+     - 36.30 mW
+   * - IR drop
+     - 0.35%
+     - 0.35%
+
+Timing through the macros is an estimate, because the macro has only a
+typical timing view.

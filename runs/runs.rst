@@ -363,6 +363,17 @@ figures before and after.
      - 0
      - 4,949.7 um2
      - `Partition route, seventh pass <bank_route_seventh.rst>`_
+   * - ``attribute_bank`` seventh pass with its last ECO step
+     - ``5389136``, flow of this record
+     - GDS after the last step (hold buffers off ten input paths), views, a
+       whole sign-off run: SIGNOFF PASS
+     - +5.1 ps (sign-off)
+     - 0 (sign-off)
+     - +3.6 ps (sign-off)
+     - 0
+     - 0
+     - 4,948.9 um2
+     - `Partition route, seventh pass <bank_route_seventh.rst>`_
    * - ``phonolite_mac`` tenth try, on the placed partition's views
      - ``a22e9af``, flow ``5c0eadf``
      - placement, in a build folder of its own, to judge the new top paths
