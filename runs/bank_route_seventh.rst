@@ -181,7 +181,7 @@ A path from a partition input is judged at the top on the partition's
 timing views, against the top's own drivers, where the top's ECO steps
 hold to their own 12 ps target; the 6 ps margin for flat timing concerns
 paths inside the block. A last step after the passes
-(``flow/eco_bank_final.tcl``, commit of this record) therefore removes, on
+(``flow/eco_bank_final.tcl``, commit ``246f257``) therefore removes, on
 each path from an input within 5 ps of setup, the hold buffer whose removal
 leaves the most hold slack, where at least 3 ps stay, against the 0.5 ps by
 which the flow's extraction and sign-off read hold apart. The removal is the

@@ -364,7 +364,7 @@ figures before and after.
      - 4,949.7 um2
      - `Partition route, seventh pass <bank_route_seventh.rst>`_
    * - ``attribute_bank`` seventh pass with its last ECO step
-     - ``5389136``, flow of this record
+     - ``5389136``, flow ``246f257``
      - GDS after the last step (hold buffers off ten input paths), views, a
        whole sign-off run: SIGNOFF PASS
      - +5.1 ps (sign-off)
@@ -395,3 +395,27 @@ figures before and after.
      - 0
      - 
      - `Top route, tenth try <top_route_tenth.rst>`_
+   * - ``phonolite_mac`` tenth try, ECO chain
+     - ``a22e9af``, flow ``7c66c8b``
+     - ECO stage, slew, shift and last steps, GDS by ``make eco-top``, a
+       whole sign-off run: setup, port register skew, one clock pin's slew
+       and the partition's level fail
+     - -36.2 ps (sign-off)
+     - -195.4 ps (sign-off)
+     - +5.3 ps (sign-off)
+     - 0
+     - 0
+     - 4,370.9 um2
+     - `Top route, tenth try <top_route_tenth.rst>`_
+   * - ``phonolite_mac`` eleventh try, tree split, on the partition's final
+       views
+     - ``a22e9af``, flow ``c1e0eb4``
+     - placement, tree, global and detailed route, GDS by ``make
+       route-top``; global route read -11.5 ps (TNS -16.7 ps)
+     - -1.05 ps
+     - -2.5 ps
+     - -13.6 ps
+     - 0
+     - 0
+     - 
+     - `Top route, eleventh try <top_route_eleventh.rst>`_

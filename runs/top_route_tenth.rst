@@ -155,3 +155,116 @@ Hold at FF came back from -48.5 to -24.0 ps, again at a fetch pipeline scan
 input, and setup stands at -38.0 ps at ``fetch_not_live``. The shift step
 started at 22:09; the session's time ran out before the chain could end,
 and each step keeps its folder for the next ``make eco-top``.
+
+The rest of the chain
+---------------------
+
+``make eco-top FLOW_CORES=14`` went on at 22:29 from the slew step's folder,
+with the files of commit ``7c66c8b`` but for ``flow/eco_final.tcl``, whose
+hold buffer removal had moved unchanged into ``flow/eco_removal.tcl`` by the
+time the last step started (the step's log lists the same removal as
+before: none). The setup reading for the shift step took one minute. The
+shift step (``flow/eco_shift.tcl``, 22:30 to 22:55) read hold -24.0 ps under
+the flow's constraints and added 27 hold buffers under shift's, which left
+no endpoint short of its 12 ps target; it rerouted 46 nets (router
+violations 136, 116, 116, 7, 0). The last step (``flow/eco_final.tcl``,
+22:57 to 23:26) started from setup -38.1 ps and hold +8.4 ps at FF. It
+removed no hold buffer, since none on a short path could go within 6 ps of
+hold, found no shared segment to clear, buffered four slow edges
+(``u_fetch_pipeline/lookup_prim[5]`` at 233 ps of slew, and three
+placement buffers of the primitive and release queues at 138 to 218 ps),
+added two branch hold buffers and two endpoint hold buffers, and rerouted
+16 nets (router violations 215, 104, 104, 2, 0). Its final report::
+
+   tns max -193.17
+   u_fetch_pipeline/fetch_not_live$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1361.28 1397.48  -36.21 (VIOLATED)
+   u_write_ingress/bank_write_attr[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  483.33  497.47   14.14 (MET)
+   u_primitive_table/u_table_ram_2/u_macro/raddr_in[6] (fakeregfile_128x64)  355.49  363.80    8.31 (MET)
+
+that is, setup -36.2 ps at SS (TNS -193.2 ps) and hold +8.3 ps at FF. Make
+wrote the GDS and the picture at 23:28, 2 h 27 min after the chain's first
+start.
+
+.. image:: phonolite_mac_route_tenth_eco.png
+   :width: 400
+
+The chain cannot close the setup misses that remain, because they come from
+the clock tree rather than the paths. On the slew step's database, read
+again in ``sta`` with the flow's constraints and extraction, nine endpoints
+missed setup at SS (-38.0 to -2.1 ps), all in the fetch pipeline, the write
+ingress, the primitive queue and the release queue:
+
+- ``fetch_not_live`` (-38.0 ps) and ``fetch_ready`` (-33.2 ps) start at
+  ``u_fetch_pipeline/lookup_prim[5]``, clocked at 573.5 ps through
+  ``clkbuf_leaf_24_clk_regs``, a leaf of three sinks whose input sits at the
+  far end of ``clknet_2_0_0_clk_regs`` (20 loads, 81.8 fF) and comes
+  140.5 ps after that net's driver; the capturing registers are clocked at
+  464.5 ps, so the launch is 109 ps late, of which clock reconvergence
+  gives back 60.4 ps.
+- ``write_ready`` (-34.6 ps) captures the path from the input
+  ``alloc_meshlet[4]``, whose budget counts from the register at the mean
+  clock arrival (477.3 ps), on a register clocked at 366.6 ps through
+  ``clkbuf_leaf_39_clk_regs``, 111 ps before it.
+
+The same net leads the tree step's own estimate: on placement parasitics,
+``clknet_2_0_0_clk_regs`` reached its 17 leaf buffers between 2.2 and
+97.6 ps after its driver, and ``clknet_2_1_0_clk_regs`` its 16 between 6.1
+and 37.2 ps. The ninth try had closed the port register skew there only by
+a hand-made split of that net's driver (``flow/eco_clock.tcl``), which this
+try no longer runs. The top's tree step now splits such nets itself
+(``flow/tree_split.tcl``, the eleventh try).
+
+Sign-off
+--------
+
+The whole run on the chain's result (``signoff run signoff/phonolite_mac.toml
+-D bank_views=... -D bank_gds=... -j 3 --record``, 23:33 to 00:51), with
+``bank_views`` and ``bank_gds`` pointing at copies of the seventh pass's
+views and GDS, on which this try was built, since the partition's build
+folder by then held its last step::
+
+   FAIL  electrical   10 of 19 items passed, 787 s
+           fail slew/func/SS: 1 pins over; worst eco_clock_0/A 0.3286 ns (at most 0.32)
+   OPEN  slack        52 of 54 items passed, 788 s
+           fail setup/func/SS: -0.036208 ns (at least 0), u_fetch_pipeline/lookup_prim[1]$_DFFE_PP_/QN to u_fetch_pipeline/fetch_not_live$_SDFF_PN0_/D; 8 of 9947 endpoints miss, by 0.1954 ns in all
+   FAIL  clocks       15 of 21 items passed, 2052 s
+           fail port_skew/func/SS/clk: 0.096893 ns (at most 0.04444), u_fetch_crossbar/fetch_rsp_valid$_SDFF_PN0_/CLK at 0.5403, mean 0.4434; 37 of 1650 port registers over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail attribute_bank: build/signoff/attribute_bank_s7/report.json says FAIL
+   SIGNOFF FAIL phonolite_mac (not signed off): 24 passed; failed: clocks, electrical, levels; open: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The slack check counted as open under the ninth try's pending row. DRC
+(216 of 1,080 windows), LVS, equivalence with the synthesized netlist and
+with the RTL, crossings, gate simulation, IR drop (1.23%), the bench,
+coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20) pass.
+The electrical failure is the input of one clock buffer that the ECO
+stage added for registers on an upper tree net (``eco_clock_0``), at
+328.6 ps of slew at SS against 320. The levels check reads the seventh
+pass's own run, which failed on its 1.2 ps. Hold is met in every mode
+(+5.3 ps at FF in shift). The setup misses and the port register skew are
+the clock tree's, as read above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tenth try (current RTL)
+   * - Setup at SS
+     - -36.2 ps on 8 endpoints (TNS -195.4 ps)
+   * - Hold
+     - +5.3 ps (shift, FF)
+   * - Port register skew
+     - 96.9 ps at SS, 100.5 ps at FF (limit 44.4)
+   * - Register clock latency at SS, skew
+     - 443.9 ps, 148.0 ps
+   * - Cells placed (sign-off's count), top cells' area
+     - 34,645, 4,370.9 um2 (utilization 82.6%)
+   * - Cells over both levels
+     - 111,228
+   * - Power (sign-off's figure)
+     - 193.8 mW
+   * - Static drop
+     - 1.23%
+
+Timing through the macros is an estimate, because both macros have only a
+typical timing view.

@@ -10,45 +10,42 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, seventh pass, on the current RTL](runs/attribute_bank_route_seventh.png)
+![Routed partition attribute_bank, seventh pass after its last ECO step, signed off](runs/attribute_bank_route_seventh_final.png)
 
-![Routed top phonolite_mac, tenth try before its ECO chain, on the current RTL](runs/phonolite_mac_route_tenth.png)
+![Routed top phonolite_mac, eleventh try before its ECO chain, on the partition's final views](runs/phonolite_mac_route_eleventh.png)
 
-The design is **not signed off**. The RTL changed after the freeze for seven
-port rules that directed cases of the bench's `ports` run found broken
-(specification, RTL freeze): the write ingress, allocator, primitive queue,
-release queue, fetch pipeline and register port at the top, and the macro
-port in the partition. Every bench run, coverage (100% of lines and
-branches) and the mutant bars pass on the changed RTL, and CI passes.
-Layout figures that name the top's ninth try or the partition's sixth or an
-earlier pass were measured on the RTL before these changes.
+The design is **not signed off**: the partition is, the top is not. The RTL
+changed after the freeze for seven port rules that directed cases of the
+bench's `ports` run found broken (specification, RTL freeze): the write
+ingress, allocator, primitive queue, release queue, fetch pipeline and
+register port at the top, and the macro port in the partition. Every bench
+run, coverage (100% of lines and branches) and the mutant bars pass on the
+changed RTL, and CI passes. Layout figures that name the top's ninth try or
+the partition's sixth or an earlier pass were measured on the RTL before
+these changes.
 
-The partition `attribute_bank` has been laid out again on the current RTL
-(seventh pass, `make abstract-bank FLOW_CORES=10`,
-`runs/bank_route_seventh.rst`). Its whole `signoff` run failed only
-the slack check: setup misses by 1.2 ps (estimate) at SS on two endpoints,
-the input register `write_data_q[54]` behind hold buffers on a clock leaf
-with a long wire, and stands in `signoff/pending`. DRC, LVS, equivalence,
-crossings, gate simulation, clocks and IR drop pass, and hold is met
-(+3.4 ps, estimate). The sixth pass, on the RTL at the freeze, had given
-SIGNOFF PASS (`runs/bank_route_sixth.rst`).
+The partition `attribute_bank` is signed off on the current RTL: its whole
+`signoff` run gave SIGNOFF PASS on the seventh pass after a last ECO step
+(`make abstract-bank FLOW_CORES=10`, `runs/bank_route_seventh.rst`), with
+setup +5.1 ps at SS and hold +3.6 ps at FF (estimates). The step
+(`flow/eco_bank_final.tcl`) takes hold buffers off input paths that are
+short of setup where at least 3 ps of hold stay; it closed the seventh
+pass's 1.2 ps miss on two input registers.
 
-The top has not yet been laid out on the current RTL. Its placement on the
-placed partition's views read setup -93.1 ps (estimate) before the tree,
-into `bank_3/write_mask[2]`, as the ninth try's placement did (-88.3 ps),
-whose routed base then came to -14.6 ps. The tenth try
-(`runs/top_route_tenth.rst`) was started on the seventh pass's views and
-is routed: its base read setup -25.2 ps (estimate) at SS at
-`u_write_ingress/write_ready`, whose register now also compares an
-allocation at the same edge with the beat's meshlet, and hold -10.8 ps at
-FF, before its ECO chain (the ninth try's base: -14.6 ps). The chain's
-first step read setup -39.0 ps and hold -48.5 ps at FF, at a scan input
-behind one of its clock leaf splits, and its slew step setup -38.0 ps at
-`fetch_not_live` and hold -24.0 ps at FF; the chain goes on in the next
-build. A full top build takes longer than a session on this machine. The ninth try's
-clock split (`flow/eco_clock.tcl`) names that layout's tree buffers, so it
-is no longer a step of the build. It stays in the tree and runs on the
-files of commit 7d23b0b.
+The top's tenth try, on the seventh pass's views before that step, ran its
+whole ECO chain (`runs/top_route_tenth.rst`). Its whole `signoff` run
+failed: setup -36.2 ps at SS on 8 endpoints (`fetch_not_live`), port
+register skew 96.9 ps against 44.4, the slew at one ECO clock buffer's
+input 328.6 ps against 320, and the partition it was built on was not
+signed off. Its setup misses and port skew come from upper clock tree nets
+whose far leaves sat behind long wires. The tree step now splits such nets
+(`flow/tree_split.tcl`). The eleventh try, on the partition's final views
+(`runs/top_route_eleventh.rst`), came out of detailed routing at setup
+-1.05 ps at SS and hold -13.6 ps at FF (estimates), against -25.2 and
+-10.8 ps on the tenth, and its ECO chain was started.
+The ninth try's clock split (`flow/eco_clock.tcl`) names that layout's tree
+buffers, so it is no longer a step of the build. It stays in the tree and
+runs on the files of commit 7d23b0b.
 
 ## Targets
 
@@ -67,36 +64,39 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
 | Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Setup WNS at SS, partition | 0 | -1.2 ps on 2 endpoints (open, estimate) | `runs/bank_route_seventh.rst`, seventh pass (flow f424e62) |
-| Hold WNS, partition | 0 | +3.4 ps (estimate) | `runs/bank_route_seventh.rst` |
-| Partition sign-off, every check | SIGNOFF PASS | 26 checks passed, slack failed (open) | `runs/bank_route_seventh.rst` |
+| Setup WNS at SS, partition | 0 | +5.1 ps (estimate) | `runs/bank_route_seventh.rst`, seventh pass after its last ECO step (flow 246f257) |
+| Hold WNS, partition | 0 | +3.6 ps (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
-| Port register skew, partition | 44.4 ps | 20.5 ps (estimate) | `runs/bank_route_fifth.rst` |
+| Port register skew, partition | 44.4 ps | 29.2 ps at FF, 26.1 ps at SS (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -1.8 ps in `func` and `bist` on 1 endpoint (open, estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version (flow 1926193) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+5.7 ps, estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Top slew | 320 ps | passes in the whole run and in flat timing at every mode and corner | `runs/top_route.rst`, ninth try after its clock split |
-| Port register skew, top | 44.4 ps | 38.2 ps at SS, 40.1 at TT, 42.5 at FF (estimate) | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Top setup WNS at SS | 0 | -36.2 ps in `func` and `bist` on 8 endpoints (open, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step (flow 7c66c8b) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+5.3 ps, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run (drop 1.23%) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
+| Top slew | 320 ps | 328.6 ps at one ECO clock buffer's input, `eco_clock_0/A` (open) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
+| Port register skew, top | 44.4 ps | 96.9 ps at SS, 97.9 at TT, 100.5 at FF (open, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.2 ps at the top and 590.9 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try, last ECO step's second version |
 | Flat timing, both levels | no negative slack | setup -7.0 ps at SS in `func` and `bist` on 6 endpoints (open); hold met (+0.23 ps at FF); no pin over the slew limit (timing figures estimates) | `runs/top_route.rst`, ninth try, last ECO step's second version |
 
 ## What is open
 
-- The top on the current RTL: the tenth try is routed (setup -25.2 ps at
-  SS, hold -10.8 ps at FF on its base), and its ECO chain, whole sign-off
-  run, flat timing and targets are to come. Every
-  top figure in the table above is of the ninth try, on the RTL at the
-  freeze.
-- Partition setup at SS: -1.2 ps at sign-off on two input registers
-  (`write_data_q[54]`), whose clock leaf has a long wire and whose input
-  paths carry hold buffers. A split of such leaves in the ECO stage is the
-  next change.
-- On the ninth try (RTL at the freeze): top setup -1.8 ps at
-  `u_fetch_pipeline/fetch_ready`, skew over both levels 146.5 ps against
-  100 (own target), flat timing setup -7.0 ps at
+- The top on the current RTL. The tenth try's whole sign-off run failed on
+  setup (-36.2 ps), port register skew (96.9 ps), one clock buffer's input
+  slew (328.6 ps) and the level of the partition that it was built on. The
+  eleventh try, with the tree split and on the signed-off partition, is
+  routed with setup -1.05 ps and hold -13.6 ps at FF on its base; its ECO
+  chain, whole sign-off run, flat timing and targets are to come. The
+  flat timing, register clock latency, static drop over both levels and
+  placed-cell rows of the table above are of the ninth try, on the RTL at
+  the freeze.
+- The partition's tree has the same kind of net as the top's
+  (`clknet_1_1__leaf_clk_regs`, 15 leaves, 76 ps to its far leaf at both
+  SS and FF); the tree split is a top step only, since the partition is
+  signed off and a change to its tree redoes it from the tree step.
+- On the ninth try (RTL at the freeze): skew over both levels 146.5 ps
+  against 100 (own target), flat timing setup -7.0 ps at
   `u_table_ram_0/raddr_in[1]`, and SRAM setup margin at the table against
   45 ps, inputs -7.0 ps and outputs -1.8 ps (own target, estimates).
 - The bench's write rate during a fetch stream, 99% against 100%.
@@ -105,9 +105,11 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout. On this machine the partition's
   seventh pass took 4 h 17 min on 10 threads from an empty build folder,
-  with one restart of its first ECO pass, and the top takes about seven hours
-  from placement to its last ECO step, so a build is taken over more than
-  one session, each `make` going on from the last stage that ended.
+  with one restart of its first ECO pass, and its last ECO step 29 minutes;
+  the top took 1 h 22 min from placement to its routed GDS on 10 threads
+  (the eleventh try) and 2 h 27 min for its ECO chain on 14 (the tenth), so
+  a build is taken over more than one session, each `make` going on from
+  the last stage that ended.
 
 ## Tools
 
@@ -129,7 +131,7 @@ Debian package `rumur`.
 | `make xcheck` (CI) | four-state simulation of the RTL, no control output unknown after reset |
 | `make unit` (CI) | unit test of the register port's BIST result pins, with a synchronizer that can resolve a cycle late |
 | `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
-| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database and once more on its result |
+| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database, up to three times more on its result, and a last step on input paths short of setup |
 | `make route-top`, `make eco-top` | the top on the partition's views, to GDS and through the ECO stage |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views` |
 | `make signoff` | both levels from a clean checkout, a whole `signoff` run of each with `--record`, and the checks below |
