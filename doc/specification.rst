@@ -602,6 +602,20 @@ The flow builds each tree with the stock tree builder and then adjusts it.
    * - The RTL's ``ICGx1`` gates are swapped for ``ICGx4`` LVT before the
        tree is built
      - ``ICGx1`` takes about 47 ps at SS to drive a gated tree
+   * - At the top, right after the tree is built, a tree net whose leaf
+       buffers' arrivals spread by more than 20 ps on placement parasitics
+       gets a copy of its driver on the same input net; the copy takes the
+       late leaves, parted by location around the latest and the earliest
+       leaf, and stands midway between the driver and their centre, in up
+       to three rounds
+     - the builder let one buffer of the upper levels drive leaves spread
+       over a wide area: on the tenth try ``clknet_2_0_0_clk_regs`` reached
+       its 17 leaf buffers between 2.2 and 97.6 ps after its driver, and
+       after routing its far leaves clocked port registers about 110 ps
+       after the mean (port skew 96.9 ps at sign-off) and launched the
+       fetch pipeline's worst paths 109 ps late; with the split, the
+       eleventh try came out of detailed routing at setup -1.05 ps against
+       -25.2 ps
    * - Macro clock pins are taken off before the tree and hung on the
        register tree after it, each through its own buffer beside the pin,
        fed from the net up the ungated tree of the pin's own clock whose
@@ -678,6 +692,18 @@ also takes hold buffers off paths within 5 ps of setup where hold keeps
 10 ps: the partition's fifth pass left ``write_data[119]`` at +0.04 ps on the
 flow's reading and -0.15 ps at sign-off.
 
+The partition's last ECO step follows its passes and takes hold buffers off
+paths from its inputs: on each such path within 5 ps of setup, the buffer
+whose removal leaves the most hold slack goes, where at least 3 ps stay. A
+path from a partition input is judged at the top on the partition's timing
+views against the top's own drivers, so the 6 ps kept for flat timing inside
+a block does not apply to it. On the seventh pass two input registers hung on
+a leaf whose feed wire gave it 76 ps at both SS and FF, so they were clocked
+15.6 ps before the mean at SS and 54.3 ps after it at FF; their paths carried
+eight buffers for hold at FF, and sign-off read setup -1.2 ps at SS. The
+step removed ten buffers on ten input paths, and sign-off then read setup
++5.1 ps and hold +3.6 ps.
+
 The flow's constraints time the register domain from ``reg_clk``, and its
 crossings into the ``clk`` domain have no hold check there. In ``shift`` the
 domain runs on ``clk`` behind its clock multiplexer, and on the sixth try it
@@ -688,20 +714,19 @@ setup slack of each endpoint under the flow's constraints, which a session of
 its own reads first, because the constraints helper refuses to read one
 mode's port budgets after another's.
 
-After the shift step, the top's clock split step splits the load of one
-second-level tree buffer of the register tree. On the ninth try's routed
-database, ``clkbuf_2_0_0_clk_regs`` drove 19 leaf buffers through 94 fF over
-about 50 by 115 um, its output came 89 ps after its input's driver, and its
-nine western leaves, which hold every port register that sign-off found
-late (20 of 1,647, up to 64.1 ps after the mean at SS), came about 28 ps
-after its eastern leaves. A second buffer of the tree's cell, on the same
-input net and placed midway between the old buffer and those leaves, takes
-the nine western leaves. The step names the buffer and leaves of that one
-database, and stops if one is missing or not driven as named. The tree
-step's port register step could not help there, since every leaf within its
-reach was as late.
+On the ninth try a clock split step after the shift step split the load of
+one second-level tree buffer of the register tree by name.
+``clkbuf_2_0_0_clk_regs`` drove 19 leaf buffers through 94 fF over about 50
+by 115 um, its output came 89 ps after its input's driver, and its nine
+western leaves, which held every port register that sign-off found late (20
+of 1,647, up to 64.1 ps after the mean at SS), came about 28 ps after its
+eastern leaves. A second buffer of the tree's cell, on the same input net and
+placed midway between the old buffer and those leaves, took the nine western
+leaves. That step names the buffers of that one database and is no longer a
+step of the build; the tree step's split (table above) does the same on any
+tree before routing.
 
-The top's last ECO step reads the flow's constraints on the clock split's
+The top's last ECO step reads the flow's constraints on the shift step's
 result. On each path within 5 ps of setup it takes off the ECO stage's or slew
 step's hold buffer that leaves the most hold slack, as long as at least 6 ps
 remain after the buffer's own delay at FF. On the eighth try the ECO stage had
@@ -713,9 +738,9 @@ setup whose worst hold path joins it a few stages before the endpoint then
 loses the ECO hold buffers on that shared segment, nearest the endpoint
 first, until their delay at SS covers the miss and 5 ps, whatever hold is
 left; hold is restored by buffers ahead of the pin where the hold path
-joins, while that pin keeps 60 ps of setup slack. On the clock split's
-result sign-off read setup -23.0 ps at SS at ``u_table_ram_0/raddr_in[1]``,
-behind three hold buffers at the pin (43 ps at FF, 93 ps at SS) that served
+joins, while that pin keeps 60 ps of setup slack. On the ninth try's clock
+split result sign-off read setup -23.0 ps at SS at
+``u_table_ram_0/raddr_in[1]``, behind three hold buffers at the pin (43 ps at FF, 93 ps at SS) that served
 the hold path from ``fetch_valid``, which joins the setup path from
 ``fetch_prim[1]`` four stages before the pin; a buffer on the shared segment
 costs its delay at FF about 2.2 times over at SS. On each path still
@@ -723,10 +748,10 @@ within 10 ps of setup, the driver with the slowest output edge over 100 ps
 then gets a BUFx6f beside it that takes all its loads: on the ninth try
 sign-off's two worst setup misses each had one such edge (an AOI21x1
 driving 15.8 fF at 209 ps of slew into ``release_entry_valid[0]``, and a
-scan flop's QN at 239 ps). Last, hold buffers go where the split's new
-clock arrivals leave hold short, with the targets of the other steps. The
-results of the steps before it are kept in folders of their own, so a
-change to this step alone starts it again from the same input.
+scan flop's QN at 239 ps). Last, hold buffers go where hold is still
+short, with the targets of the other steps. The results of the steps before
+it are kept in folders of their own, so a change to this step alone starts
+it again from the same input.
 
 Sign-off holds the registers on port paths within 44.4 ps of their mean
 clock arrival. One register, ``u_fetch_crossbar/fetch_rsp_valid``, stood
@@ -798,11 +823,13 @@ these changes, except where a row says otherwise.
      - 5,738 scan flops
      - 5,138.5 um2 of cells, die 141.5 x 141.5 um, 52.9% utilization placed,
        55.9% routed
-   * - ``attribute_bank`` on the current RTL, routed (seventh pass, built by
-       ``make abstract-bank``, final database after four ECO passes)
-     - 24,696 after synthesis (sign-off's count), 25,778 placed besides taps
+   * - ``attribute_bank`` on the current RTL, routed and signed off
+       (seventh pass, built by ``make abstract-bank``, final database after
+       four ECO passes and the last ECO step)
+     - 24,696 after synthesis (sign-off's count), 25,768 placed besides taps
+       (25,778 after the passes, less the ten buffers of the last step)
      - 5,738 scan flops
-     - 4,949.7 um2 of cells, die 141.4 x 141.4 um, 52.6% utilization placed
+     - 4,948.9 um2 of cells, die 141.4 x 141.4 um, 52.6% utilization placed
    * - ``phonolite_mac`` on the current RTL, synthesized
      -
      - 4,044
