@@ -82,3 +82,48 @@ chain (``make eco-top FLOW_CORES=14``) was started on this database at
 
 .. image:: phonolite_mac_route_eleventh.png
    :width: 400
+
+ECO chain
+---------
+
+The chain's first step, the shared ECO stage (``flow/eco_top.tcl``), ran
+from 00:55 to 01:39, beside a CI run. It removed no hold buffer, added 473
+on 445 endpoints (ten endpoints were left short of its 12 ps target for
+their setup slack, the worst ``u_table_ram_0/raddr_in[5]`` at 6.8 ps),
+swapped 5 cells to LVT, gave one register on ``clknet_2_0_0_clk_regs`` a
+clock buffer of its own (``eco_clock_0``) and split one write-ingress leaf,
+and rerouted 923 nets (router violations 1,414, 307, 297, 28, 0). The flow's
+final report after the step::
+
+   tns max -1.03
+   u_primitive_table/u_table_ram_0/u_macro/raddr_in[6] (fakeregfile_128x64) 1226.56 1227.59   -1.03 (VIOLATED)
+   u_chunk_allocator/g_meshlet[5].chunks_q[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  469.04  475.98    6.95 (MET)
+   u_fetch_crossbar/fetch_rsp_valid$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  370.19  363.12   -7.07 (VIOLATED)
+
+that is, setup -1.03 ps at SS on one endpoint and hold -7.1 ps at FF, where
+the tenth try's same step read -39.0 and -48.5 ps.
+
+The slew step (``flow/eco_slew.tcl``, 01:42 to 02:11) read six pins over
+the 320 ps slew limit on the ECO stage's extraction (the worst
+``port_buffer_scan_out_29_/A`` at 340.5 ps), added 30 hold buffers on 26
+endpoints, moved no input port buffer, mended the slew violations with 9
+buffers and a resized inverter, and rerouted 75 nets (router violations 604,
+149, 144, 0). Its final report::
+
+   tns max -0.99
+   u_primitive_table/u_table_ram_0/u_macro/raddr_in[6] (fakeregfile_128x64) 1226.83 1227.82   -0.99 (VIOLATED)
+   u_chunk_allocator/g_meshlet[25].chunks_q[3]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  466.40  482.91   16.51 (MET)
+   u_primitive_table/u_table_ram_0/u_macro/raddr_in[5] (fakeregfile_128x64)  380.40  386.95    6.55 (MET)
+
+that is, setup -0.99 ps at SS and hold +6.6 ps at FF.
+
+The register that the ECO stage gave its own clock buffer is
+``u_fetch_crossbar/fetch_rsp_valid``, which sits by its port at the south
+edge: ``eco_clock_0`` stands at (149, 3) um, 150 um of wire from the driver
+of ``clknet_2_0_0_clk_regs`` at (193, 109). On the ECO stage's database the
+flow's extraction reads 200.8 ps of slew at its input, where the tenth try's
+sign-off read 328.6 ps at the same kind of buffer on the same register. On
+placement parasitics (a trial in ``sta``), a repeater midway on that wire
+took the slew at its input from 139.1 to 42.5 ps but clocked the register
+7.2 ps later (553.4 to 560.6 ps, against a mean near 470 ps), so it would
+mend the slew and not the register's port skew.
