@@ -1,7 +1,8 @@
 # the top's port registers, as sign-off's port skew counts them: the registers that the functional
 # inputs reach and those that reach the functional outputs; scan and test controls, resets and the
 # register port (timed to reg_clk) are left out, as are the partitions and scan pins
-# used by the ECO steps (flow/eco_clock.tcl, flow/eco_final.tcl) and a probe
+# used by the tree step's leaf lift (flow/port_leaf_lift.tcl), the ECO steps (flow/eco_clock.tcl,
+# flow/eco_final.tcl) and a probe
 # (scripts/probes/port_leaves.tcl); the tree step (flow/phonolite_mac/post_cts.tcl) holds the same
 # selection in a copy of its own, which is folded into this file when the top is next built from
 # its placement, since a change there redoes the tree and every step after it
@@ -78,4 +79,14 @@ proc report_port_registers { label port_pins tolerance } {
   puts [format "%s: %d port registers, mean %.1f ps, furthest %s at %+.1f ps, %d beyond %.1f ps" \
     $label [dict size $arrivals] $mean $worst_name $worst $over $tolerance]
   return [list $mean $worst $over]
+}
+
+# the instance that drives a net, or NULL
+proc clock_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
 }

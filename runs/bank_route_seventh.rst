@@ -257,3 +257,65 @@ The partition is signed off on the current RTL.
 
 Timing through the macros is an estimate, because the macro has only a
 typical timing view.
+
+Rebuild on a new machine
+------------------------
+
+The build machine was replaced, and its build folder with it, so the
+partition was built again from an empty build folder by one invocation,
+``make abstract-bank FLOW_CORES=10``, from the files of commit ``80b0b2d``
+(the same RTL and flow files as above; the pass loop now takes the first
+pass's two DRT-1231 stops itself). It started at 02:29 and wrote the views
+at 06:33, 4 h 4 min later, with a CI run beside it for 20 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Figures, against the first build above
+   * - synthesis, floorplan, placement, reports, picture
+     - 02:38
+     - setup -16.2 ps at placement, as before
+   * - clock tree, global route and repair
+     - 02:46
+     - setup -19.0 ps at global route, as before
+   * - detailed route
+     - 03:41
+     - 55 minutes; violations 19,905, 5,803, 4,791, 273, 29, 3, 3 and 0, as before
+   * - fill, final report, GDS, picture
+     - 03:45
+     - setup +1.91 ps (``write_data_q[194]``), hold -15.76 ps at FF, as before
+   * - first ECO pass, three runs
+     - 04:35
+     - the first two runs stopped on DRT-1231, as before; the third's
+       router violations 2,382, 270, 226, 10, 0 and setup -16.87 ps, as before
+   * - second, third and fourth passes
+     - 06:01
+     - router violations as in the table above, pass by pass
+   * - last ECO step
+     - 06:28
+     - router violations 71, 36, 36, 3, 2, 2, 0; setup +4.73 ps at SS
+       (``write_attr_q[1]``), as before
+   * - final report, GDS, picture, three views
+     - 06:33
+     - mean register latency 213.5 ps, as before
+
+Every figure that the first build recorded came out the same, so the
+layout is taken to be the one that was signed off; the whole sign-off run
+below was made again on it, since its record went with the old build
+folder.
+
+The whole run on the rebuilt layout (``signoff run
+signoff/attribute_bank.toml -j 4 --record``, 06:37 to 07:03, beside the
+top's placement and tree step)::
+
+   PASS  slack        54 of 54 items passed, 573 s
+   PASS  clocks       15 of 15 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1158 s
+   PASS  mutants      2 of 2 items passed, 1221 s
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its recorded figures (setup +5.102 ps, hold +3.607 ps, cell area
+4,948.9 um2, power 36.304 mW) are those of the run above, so
+``runs/signoff.csv`` did not change.

@@ -102,6 +102,13 @@ while { $shift_mean - $clk_mean >= $::env(UNGATED_TRUNK_TOLERANCE) } {
 puts [format "shift clock: %d buffers bypassed, register domain in shift %.1f ps, clk registers %.1f ps" \
   $bypassed $shift_mean $clk_mean]
 
+# late port register subtrees fed from higher in the tree (flow/port_leaf_lift.tcl), ahead of the
+# port register moves below, which then take the registers that remain beyond the tolerance
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/port_leaf_lift.tcl
+port_leaf_lift [expr { 0.05 * [get_property [get_clocks clk] period] - $::env(PORT_SKEW_MARGIN) }] \
+  $::env(LEAF_LIFT_ROUNDS)
+
 # port registers moved to a nearer leaf
 # sign-off holds the clk registers on port paths within 5% of the period (44.4 ps) of their mean at
 # every corner; on the seventh try one of 1,647, u_fetch_crossbar/fetch_rsp_valid, sat 48.6 ps after

@@ -29,3 +29,9 @@ export PORT_LEAF_MARGIN = 10
 export PORT_LEAF_REACH = 130
 export PORT_LEAF_ADDED = 3
 export PORT_LEAF_TRIALS = 4
+
+# upper tree nets whose late sinks carry port registers beyond the port tolerance are given a buffer
+# fed from one or two levels higher, one net a round, at most this many rounds
+# (flow/port_leaf_lift.tcl); on the eleventh try's tree step, on placement parasitics, six rounds
+# took the port registers beyond 24.4 ps from 100 to 1 and the furthest from 60.9 to 39.8 ps
+export LEAF_LIFT_ROUNDS = 8

@@ -19,14 +19,6 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports bist_mode]
 set block [ord::get_db_block]
 
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" } {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
 proc input_net_of { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm getIoType] == "INPUT" && [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
@@ -61,7 +53,7 @@ proc leaf_summary { net } {
     }
   }
   set arrivals [lsort -real $arrivals]
-  set driver [net_driver $net]
+  set driver [clock_net_driver $net]
   lassign [$driver getLocation] x y
   set sum 0.0
   foreach a $arrivals {
@@ -80,14 +72,14 @@ dict for {leaf registers} $late_leaves {
     lassign [[$block findInst $name] getLocation] x y
     puts [format "   %s %.1f ps at %.1f,%.1f" $name $arrival [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
   }
-  set parent_net [input_net_of [net_driver $net]]
+  set parent_net [input_net_of [clock_net_driver $net]]
   if { $parent_net != "NULL" } {
     dict set parents [$parent_net getName] 1
   }
 }
 foreach parent [dict keys $parents] {
   set net [$block findNet $parent]
-  set driver [net_driver $net]
+  set driver [clock_net_driver $net]
   set pin [get_pins [$driver getName]/Y]
   puts [format "parent %s (%s), output at %.1f ps, fanout %d" $parent [$driver getName] \
     [get_property $pin arrival_max_rise] [expr { [llength [$net getITerms]] - 1 }]]
