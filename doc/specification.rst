@@ -653,6 +653,18 @@ The flow builds each tree with the stock tree builder and then adjusts it.
        port skew in ``shift`` was 389 ps; on the seventh try a wire buffer
        from the placement repair stood between the chain and the pin, and
        a step that stopped there left the domain 472 ps late
+   * - At the top, after that, in up to eight rounds, the upper tree net
+       with the most port registers more than 24.4 ps after their mean
+       below its sinks gives those late sinks a buffer of their own, fed
+       from the net one or two levels above, at a quarter, half or three
+       quarters of the way from that net's driver to the sinks' centre,
+       whichever trial on placement parasitics leaves the fewest port
+       registers beyond 24.4 ps; a register on an upper net is taken alone
+     - on the eleventh try's tree, 100 port registers lay beyond 24.4 ps
+       (60 beyond sign-off's 44.4 ps), all behind the long upper wires
+       west of the spine's middle, where no leaf within reach of the step
+       below was earlier; on that database six rounds left one, at
+       +39.8 ps
    * - At the top, after that, each ``clk`` port register more than 24.4 ps
        from the port registers' mean is tried on the four nearest ungated
        leaves within 130 um whose registers sit inside that tolerance (less

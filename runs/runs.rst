@@ -419,3 +419,36 @@ figures before and after.
      - 0
      - 
      - `Top route, eleventh try <top_route_eleventh.rst>`_
+   * - ``attribute_bank`` seventh pass with its last ECO step, rebuilt on a
+       new machine
+     - ``5389136``, flow ``80b0b2d``
+     - views from an empty build folder by one ``make abstract-bank``, a
+       whole sign-off run: SIGNOFF PASS, every figure as before
+     - +5.1 ps (sign-off)
+     - 0 (sign-off)
+     - +3.6 ps (sign-off)
+     - 0
+     - 0
+     - 4,948.9 um2
+     - `Partition route, seventh pass <bank_route_seventh.rst>`_
+   * - ``phonolite_mac`` eleventh try, rebuilt on a new machine
+     - ``a22e9af``, flow ``80b0b2d``
+     - placement, tree and global route with the eleventh try's figures;
+       detailed route stopped for the leaf lift
+     - -11.5 ps
+     - -16.7 ps
+     - +10.0 ps
+     - 0
+     -
+     -
+     - `Top route, twelfth try <top_route_twelfth.rst>`_
+   * - ``phonolite_mac`` twelfth try, leaf lift
+     - ``a22e9af``, flow ``87173b7``
+     - tree and global route; detailed route running
+     - -21.8 ps
+     - -38.6 ps
+     - +3.9 ps
+     - 0
+     -
+     -
+     - `Top route, twelfth try <top_route_twelfth.rst>`_

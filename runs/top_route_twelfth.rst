@@ -1,0 +1,126 @@
+Top route, twelfth try
+======================
+
+The twelfth try lays the top out on the partition's final views, rebuilt
+on a new machine (``runs/bank_route_seventh.rst``, Rebuild on a new
+machine), with one change to the top's tree step: the leaf lift
+(``flow/port_leaf_lift.tcl``, commit ``87173b7``), which feeds late port
+register subtrees from higher in the tree. The RTL, the synthesized netlist,
+the placement and every other flow file are the eleventh try's
+(``runs/top_route_eleventh.rst``).
+
+The eleventh try rebuilt
+------------------------
+
+The build machine was replaced with its build folder, so ``make route-top
+FLOW_CORES=10`` first rebuilt the eleventh try from the files of commit
+``80b0b2d``, started at 06:37 once the partition's views were written. Its
+figures matched the eleventh try's record: placement setup -136.4 ps
+(TNS -1,736.8 ps, 25,765 cells, utilization 81.9%), the same five tree
+splits, the tree step's repair at setup -53.65 ps, hold +9.58 ps and TNS
+-978.0 ps, and global route at -11.49 ps on 29 endpoints (TNS -16.7 ps)
+and hold +10.0 ps. Its detailed route was stopped at 07:25 for the change
+below.
+
+The port registers on its tree
+------------------------------
+
+The tree step's database of that rebuild (``4_cts.odb``) was read again in
+OpenROAD with the flow's constraints, its clock wire model (M5) and
+placement parasitics at SS. The port registers' mean was 472.6 ps; 100 of
+1,650 lay more than 24.4 ps from it (the tree step's tolerance) and 60
+more than 44.4 ps (sign-off's), all late. They hang below three upper tree
+nets west of the spine's middle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Upper net
+     - Leaves with late port registers, input arrival
+     - Port registers' mean arrival
+   * - ``tree_split_net_0`` (``tree_split_0`` at 174.0, 106.4 um, output
+       at 472.9 ps)
+     - ``clknet_leaf_0``, ``_1``, ``_2``, ``_3``, ``_4``, ``_53``, 488 to
+       491 ps
+     - 525.7 to 531.4 ps
+   * - ``clknet_2_2_0_clk_regs`` (output at 459.4 ps, 11 loads)
+     - ``clknet_leaf_7``, ``_10``, ``_11``, ``_12``, ``_41``, 464 to 474 ps
+     - 500.5 to 518.7 ps
+   * - ``clknet_2_0_0_clk_regs`` (output at 477.4 ps)
+     - ``clknet_leaf_23`` at 489.7 ps, and the register
+       ``u_fetch_crossbar/fetch_rsp_valid`` on the net itself, 150 um away
+     - 528.1 ps, and 533.5 ps
+
+The leaves of ``clknet_2_3_0_clk_regs`` took their input at 453 to 456 ps,
+and the write ingress's gated leaves at 414 to 431 ps. The lateness is in
+the upper nets' wires and loads, above any leaf that the port register step
+could move a register to.
+
+The leaf lift, tried on that database (a script outside the repository that
+sources the step), gave the late sinks of one upper net a buffer of their
+own, fed from one or two levels higher, one net a round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Lift
+     - Port registers beyond 24.4 ps, furthest
+   * - before
+     -
+     - 100, +60.9 ps
+   * - 0
+     - the five late leaves of ``clknet_2_2_0_clk_regs`` from
+       ``clknet_0_clk_regs``
+     - 55, +64.7 ps
+   * - 1
+     - the six late leaves of ``tree_split_net_0`` from
+       ``clknet_0_clk_regs``
+     - 8, +67.9 ps
+   * - 2 to 5
+     - one leaf each of ``tree_split_net_4`` and ``clknet_2_3_0_clk_regs``,
+       ``fetch_rsp_valid`` alone, then ``clknet_leaf_23``
+     - 1, +39.8 ps (``fetch_rsp_valid``)
+
+Setup read -53.8 ps against -52.9 ps and hold -20.8 ps against +14.2 ps on
+that database, which had already had the tree step's last hold repair. A
+first version that lifted every late group of a round at once, register
+groups on leaves included, reached +25.3 ps but made 25 buffers and took
+9 minutes; the version in the flow makes one lift a round. A trial that
+gave ``fetch_rsp_valid`` two buffers in a row, at a third and two thirds of
+the way from its feed, read +58.1 ps against +48.0 ps for one buffer, and
+was dropped.
+
+Build
+-----
+
+``make route-top FLOW_CORES=10`` went on at 07:25 from the files of commit
+``87173b7``, from the tree step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished
+     - Figures
+   * - tree and its repair
+     - 07:43
+     - five nets split as before; the leaf lift made six lifts in seven
+       rounds and took the port registers beyond 24.4 ps from 106 to 3
+       (furthest +66.5 to +53.3 ps); the port register step then moved 2
+       and left ``fetch_rsp_valid`` at +53.3 ps; setup -57.15 ps (TNS
+       -815.5 ps), hold +6.70 ps
+   * - global route and repair
+     - 07:49
+     - no overflow (M3 the fullest layer at 38.6%); setup -21.8 ps on 62
+       endpoints (TNS -38.6 ps) at ``u_write_ingress/write_ready``, hold
+       +3.9 ps
+   * - detailed route
+     - running
+     -
+
+Against the eleventh try, global route reads 10.3 ps more setup miss at
+the same endpoint, against a port register spread that the tree step now
+reads within 24.4 ps but for one register. ``fetch_rsp_valid`` is the open
+risk for sign-off's port skew: it sits by its port, 80 um or more from
+any ungated leaf whose registers lie inside the step's window.

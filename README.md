@@ -42,7 +42,17 @@ whose far leaves sat behind long wires. The tree step now splits such nets
 (`flow/tree_split.tcl`). The eleventh try, on the partition's final views
 (`runs/top_route_eleventh.rst`), came out of detailed routing at setup
 -1.05 ps at SS and hold -13.6 ps at FF (estimates), against -25.2 and
--10.8 ps on the tenth, and its ECO chain was started.
+-10.8 ps on the tenth.
+The build machine was then replaced with its build folder. The partition
+was rebuilt by one `make abstract-bank` with every recorded figure the
+same, and signed off again. The eleventh try's tree, rebuilt the same, put
+100 port registers more than 24.4 ps after their mean on placement
+parasitics (60 beyond sign-off's 44.4 ps), so its ECO chain was not run.
+The tree step now also feeds late port register subtrees from higher in
+the tree (`flow/port_leaf_lift.tcl`), which left one such register,
+`u_fetch_crossbar/fetch_rsp_valid` at +53.3 ps. The twelfth try, with that
+step (`runs/top_route_twelfth.rst`), reached global route with no overflow
+at setup -21.8 ps and hold +3.9 ps, and its detailed route was started.
 The ninth try's clock split (`flow/eco_clock.tcl`) names that layout's tree
 buffers, so it is no longer a step of the build. It stays in the tree and
 runs on the files of commit 7d23b0b.
@@ -85,12 +95,15 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 - The top on the current RTL. The tenth try's whole sign-off run failed on
   setup (-36.2 ps), port register skew (96.9 ps), one clock buffer's input
   slew (328.6 ps) and the level of the partition that it was built on. The
-  eleventh try, with the tree split and on the signed-off partition, is
-  routed with setup -1.05 ps and hold -13.6 ps at FF on its base; its ECO
-  chain, whole sign-off run, flat timing and targets are to come. The
-  flat timing, register clock latency, static drop over both levels and
-  placed-cell rows of the table above are of the ninth try, on the RTL at
-  the freeze.
+  twelfth try, with the tree split and the leaf lift, on the signed-off
+  partition, is in detailed routing; its ECO chain, whole sign-off run,
+  flat timing and targets are to come. Its tree step leaves
+  `fetch_rsp_valid` 53.3 ps after the port registers' mean on placement
+  parasitics, beyond sign-off's 44.4 ps: the register sits by its port at
+  the south edge, 80 um or more from any ungated leaf inside the step's
+  window. The flat timing, register clock latency, static drop over both
+  levels and placed-cell rows of the table above are of the ninth try, on
+  the RTL at the freeze.
 - The partition's tree has the same kind of net as the top's
   (`clknet_1_1__leaf_clk_regs`, 15 leaves, 76 ps to its far leaf at both
   SS and FF); the tree split is a top step only, since the partition is
@@ -103,13 +116,13 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 - Placed cells, 164,679 routed standard cells on the ninth try against the
   plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
-  invocation from a clean checkout. On this machine the partition's
-  seventh pass took 4 h 17 min on 10 threads from an empty build folder,
-  with one restart of its first ECO pass, and its last ECO step 29 minutes;
-  the top took 1 h 22 min from placement to its routed GDS on 10 threads
-  (the eleventh try) and 2 h 27 min for its ECO chain on 14 (the tenth), so
-  a build is taken over more than one session, each `make` going on from
-  the last stage that ended.
+  invocation from a clean checkout. On this machine `make abstract-bank
+  FLOW_CORES=10` took 4 h 4 min from an empty build folder in one
+  invocation (detailed routing 55 minutes, the four ECO passes 2 h 16 min,
+  the last ECO step 27 minutes); the top took 1 h 22 min from placement
+  to its routed GDS on 10 threads (the eleventh try) and 2 h 27 min for
+  its ECO chain on 14 (the tenth), so a build is taken over more than one
+  session, each `make` going on from the last stage that ended.
 
 ## Tools
 
