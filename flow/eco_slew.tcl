@@ -72,6 +72,15 @@ foreach bterm [$block getBTerms] {
   lappend moved_buffers $buffer
   lappend buffer_moves $buffer $new_x $new_y
 }
+
+# registers alone on a long clock net moved toward its driver (flow/eco_lone_register.tcl), with
+# 50 ps of setup kept through them; moved with the input port buffers after the hold edits below
+source $::env(FLOW_DIR)/eco_lone_register.tcl
+foreach {register new_x new_y} [lone_register_moves 60.0 50.0] {
+  lappend moved_buffers $register
+  lappend buffer_moves $register $new_x $new_y
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -89,7 +98,7 @@ report_worst_slack -min
 foreach {buffer new_x new_y} $buffer_moves {
   $buffer setLocation $new_x $new_y
 }
-puts "eco slew: [llength $moved_buffers] input port buffers moved to their pins"
+puts "eco slew: [llength $moved_buffers] input port buffers and lone registers moved"
 
 
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose

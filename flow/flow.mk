@@ -48,7 +48,7 @@ digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildca
 digest_top_route = $(ROUTE_INPUTS) flow/tree_split.tcl flow/port_leaf_lift.tcl flow/port_registers.tcl flow/phonolite_mac/route.mk constraints/phonolite_mac/flow.sdc
 digest_top_views = $(VIEW_INPUTS) constraints/phonolite_mac/views.sdc
 digest_top_eco = $(ECO_INPUTS) flow/eco_top.tcl flow/route_retry.tcl flow/eco_common.tcl flow/eco_slew.tcl \
-  flow/eco_setup_slack.tcl flow/eco_shift.tcl constraints/phonolite_mac/shift.sdc
+  flow/eco_setup_slack.tcl flow/eco_shift.tcl flow/eco_lone_register.tcl constraints/phonolite_mac/shift.sdc
 digest_top_eco_final = flow/eco_final.tcl flow/eco_removal.tcl flow/eco_common.tcl flow/route_retry.tcl flow/eco_hold.tcl \
   flow/port_registers.tcl
 
