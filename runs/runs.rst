@@ -444,11 +444,12 @@ figures before and after.
      - `Top route, twelfth try <top_route_twelfth.rst>`_
    * - ``phonolite_mac`` twelfth try, leaf lift
      - ``a22e9af``, flow ``87173b7``
-     - tree and global route; detailed route running
-     - -21.8 ps
-     - -38.6 ps
-     - +3.9 ps
+     - tree, global and detailed route, GDS by ``make route-top``; global
+       route read -21.8 ps (TNS -38.6 ps) and hold +3.9 ps
+     - +0.88 ps
      - 0
-     -
+     - -4.96 ps
+     - 0
+     - 0
      -
      - `Top route, twelfth try <top_route_twelfth.rst>`_

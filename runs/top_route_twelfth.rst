@@ -116,11 +116,48 @@ Build
        endpoints (TNS -38.6 ps) at ``u_write_ingress/write_ready``, hold
        +3.9 ps
    * - detailed route
-     - running
+     - 08:47
+     - 58 minutes on 10 threads (24.2 GB peak), with a CI run beside it for
+       20 minutes; violations 11,386, 1,947, 1,454, 118, 13, 1, 1 and 0
+   * - fill, final report, GDS, picture
+     - 08:52
      -
 
-Against the eleventh try, global route reads 10.3 ps more setup miss at
-the same endpoint, against a port register spread that the tree step now
-reads within 24.4 ps but for one register. ``fetch_rsp_valid`` is the open
-risk for sign-off's port skew: it sits by its port, 80 um or more from
-any ungated leaf whose registers lie inside the step's window.
+Global route read 10.3 ps more setup miss than the eleventh try's at the
+same endpoint, against a port register spread that the tree step now reads
+within 24.4 ps but for one register. ``fetch_rsp_valid`` is the open risk
+for sign-off's port skew: it sits by its port, 80 um or more from any
+ungated leaf whose registers lie inside the port register step's window.
+
+The routed base
+---------------
+
+The flow's final report on the routed, extracted base (``6_final_slack.txt``)::
+
+   tns max 0.00
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1245.58 1244.70    0.88 (MET)
+   u_chunk_allocator/g_meshlet[4].vertices_q[5]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  465.96  467.97    2.01 (MET)
+   u_write_ingress/beat_comp[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  323.02  318.06   -4.96 (VIOLATED)
+
+that is, setup +0.88 ps at SS with no endpoint missing, hold +2.0 ps at SS
+and -4.96 ps at FF, against the eleventh try's base at -1.05 ps
+(TNS -2.5 ps) and -13.6 ps. These are estimates on the typical-only macro
+views.
+
+.. image:: phonolite_mac_route_twelfth.png
+   :width: 400
+
+On the global route database, with global route's parasitics at SS,
+``fetch_rsp_valid`` read 97.0 ps of clock slew, against sign-off's 60 ps
+at TT, and the ECO stage leaves a clock net of one sink as it is. The slew
+step now moves such a register midway toward its tree buffer
+(``flow/eco_lone_register.tcl``, commit ``aaf60fc``) where 50 ps of setup
+stay through it; on that database with placement parasitics the move took
+its clock slew from 138.2 to 45.5 ps, clocked it 35 ps earlier, and left
+setup above 288 ps through it and hold at its input +192.5 ps.
+
+ECO chain
+---------
+
+``make eco-top FLOW_CORES=14`` was started on the routed base at 08:53,
+with the slew step's move.

@@ -12,7 +12,7 @@ levels.
 
 ![Routed partition attribute_bank, seventh pass after its last ECO step, signed off](runs/attribute_bank_route_seventh_final.png)
 
-![Routed top phonolite_mac, eleventh try before its ECO chain, on the partition's final views](runs/phonolite_mac_route_eleventh.png)
+![Routed top phonolite_mac, twelfth try before its ECO chain, on the partition's final views](runs/phonolite_mac_route_twelfth.png)
 
 The design is **not signed off**: the partition is, the top is not. The RTL
 changed after the freeze for seven port rules that directed cases of the
@@ -51,8 +51,9 @@ parasitics (60 beyond sign-off's 44.4 ps), so its ECO chain was not run.
 The tree step now also feeds late port register subtrees from higher in
 the tree (`flow/port_leaf_lift.tcl`), which left one such register,
 `u_fetch_crossbar/fetch_rsp_valid` at +53.3 ps. The twelfth try, with that
-step (`runs/top_route_twelfth.rst`), reached global route with no overflow
-at setup -21.8 ps and hold +3.9 ps, and its detailed route was started.
+step (`runs/top_route_twelfth.rst`), came out of detailed routing at setup
++0.88 ps at SS and hold -4.96 ps at FF (estimates), and its ECO chain was
+started.
 The ninth try's clock split (`flow/eco_clock.tcl`) names that layout's tree
 buffers, so it is no longer a step of the build. It stays in the tree and
 runs on the files of commit 7d23b0b.
@@ -96,8 +97,9 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
   setup (-36.2 ps), port register skew (96.9 ps), one clock buffer's input
   slew (328.6 ps) and the level of the partition that it was built on. The
   twelfth try, with the tree split and the leaf lift, on the signed-off
-  partition, is in detailed routing; its ECO chain, whole sign-off run,
-  flat timing and targets are to come. Its tree step leaves
+  partition, is routed with setup +0.88 ps and hold -4.96 ps at FF on its
+  base; its ECO chain, whole sign-off run, flat timing and targets are to
+  come. Its tree step leaves
   `fetch_rsp_valid` 53.3 ps after the port registers' mean on placement
   parasitics, beyond sign-off's 44.4 ps: the register sits by its port at
   the south edge, 80 um or more from any ungated leaf inside the step's
