@@ -161,3 +161,26 @@ ECO chain
 
 ``make eco-top FLOW_CORES=14`` was started on the routed base at 08:53,
 with the slew step's move.
+
+The chain's first step, the shared ECO stage (``flow/eco_top.tcl``), ran
+from 08:53 to 09:38, beside a CI run. It removed no hold buffer, added 429
+on 414 endpoints (eight endpoints were left short of its 12 ps target for
+their setup slack), swapped 11 cells to LVT, split two leaves
+(``clknet_leaf_10_clk_regs``, 30 of 32 sinks to ``eco_clock_0``, and a
+write-ingress leaf), and rerouted 849 nets (router violations 1,269, 299,
+279, 10, 2, 2, 0). The flow's final report after the step::
+
+   tns max -2.94
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1246.11 1249.06   -2.94 (VIOLATED)
+   u_chunk_allocator/g_meshlet[10].chunks_q[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  463.67  442.94  -20.73 (VIOLATED)
+   u_chunk_allocator/g_meshlet[10].chunks_q[1]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  289.90  276.80  -13.10 (VIOLATED)
+
+that is, setup -2.94 ps at SS on one endpoint, and hold -20.7 ps at SS and
+-13.1 ps at FF at a scan input, where the eleventh try's same step read
+-1.03 ps and -7.1 ps at FF. The stage splits leaves after its hold edits,
+and the slew step reads hold again on the routed parasitics.
+
+The slew step started at 09:40. On the ECO stage's extraction it read
+79.8 ps of clock slew at ``fetch_rsp_valid`` and moved it midway toward
+``leaf_lift_3``, with setup through it at 314.2 and 597.2 ps, beside two
+input port buffers moved to their pins.
