@@ -184,3 +184,14 @@ The slew step started at 09:40. On the ECO stage's extraction it read
 79.8 ps of clock slew at ``fetch_rsp_valid`` and moved it midway toward
 ``leaf_lift_3``, with setup through it at 314.2 and 597.2 ps, beside two
 input port buffers moved to their pins.
+The step (09:40 to 10:10) added 59 hold buffers on 43 endpoints, mended
+17 slew violations, and rerouted 146 nets (router violations 888, 175,
+170, 2, 0). Its final report::
+
+   tns max 0.00
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1246.38 1239.52    6.85 (MET)
+   u_write_ingress/group_meshlet[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  465.55  477.96   12.41 (MET)
+   u_primitive_table/u_table_ram_0/u_macro/raddr_in[3] (fakeregfile_128x64)  392.01  398.60    6.59 (MET)
+
+that is, setup +6.85 ps at SS and hold +6.6 ps at FF, against the eleventh
+try's slew step at -0.99 ps and +6.6 ps. The shift step started at 10:11.
