@@ -266,9 +266,9 @@ block, and ``write_ready`` stays low until the grant.
 
 Written data becomes visible to fetches only through the primitive order
 (`Ordering`_). With no fetch in progress, ``write_ready`` stays high for a beat
-every cycle, except at 128 chunks for a meshlet that the allocator gave chunks
-outside their classes (Phonolite-MAC specification, Allocator). Such a
-meshlet's rows of one attribute all lie in one macro. Fetches take precedence over writes at each macro, so a fetch
+every cycle, except at 64 or 128 chunks for a meshlet that the allocator gave
+chunks outside their classes (Phonolite-MAC specification, Allocator), whose
+rows of one attribute can then share a macro. Fetches take precedence over writes at each macro, so a fetch
 stream that reads one macro in every cycle holds writes to that macro back.
 
 Allocation port
@@ -352,7 +352,8 @@ Ordering
      - the fetch is held, with ``fetch_ready`` low, until the entry of the
        last primitive of that ID accepted before the fetch is written. If a
        release of that ID accepted before the fetch has not yet read the
-       table, the fetch is not live.
+       table, and no primitive of that ID was accepted at or after that
+       release's edge and before the fetch, the fetch is not live.
    * - a primitive, then a release of it while it is still in the queue
      - the release is held until that entry is written
    * - a primitive and a fetch or release of its ID at the same edge
@@ -390,11 +391,15 @@ Ordering
      - the group belongs to the new use and is held for the grant, and the
        close does not wait for it
    * - close and the first beat of a write group of that meshlet at one edge
-     - the group counts as before the close and is written
+     - the group counts as before the close and is written. If an
+       allocation of that index that is dropped for its vertex count is
+       accepted at the same edge, the group writes nothing and sets
+       ``WRITE_MESHLET``.
    * - close, then a write group of that meshlet
-     - the group writes nothing and sets ``WRITE_MESHLET``, unless an
-       allocation of that index is waiting for its grant, in which case the
-       group is held for the grant
+     - the group writes nothing and sets ``WRITE_MESHLET``, unless the
+       close was of the index's previous use and an allocation of that index
+       is waiting for its grant, in which case the group is held for the
+       grant
    * - a chunk freed, then an allocation
      - the chunk can be granted from the next edge
    * - two write groups to the same vertex and attribute

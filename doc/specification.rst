@@ -317,7 +317,7 @@ waits for its grant, unless a close of that allocation was accepted at an
 earlier edge. A held group is written once the grant is made, even if a close
 of the new use is accepted while it waits. If the allocation is dropped
 instead, the group is judged at its release, one cycle after its edge, like a
-group that was not held.
+group that was not held, against its meshlet's open state at that release.
 
 After the first beat of a group whose meshlet has an allocation waiting, or
 accepted at the same edge, ``write_ready`` drops for one cycle, and it stays
