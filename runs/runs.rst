@@ -453,3 +453,15 @@ figures before and after.
      - 0
      -
      - `Top route, twelfth try <top_route_twelfth.rst>`_
+   * - ``phonolite_mac`` twelfth try, ECO chain
+     - ``a22e9af``, flow ``aaf60fc``
+     - ECO stage, slew, shift and last steps, GDS by ``make eco-top``, a
+       whole sign-off run: every check passes, OPEN on the bench's write
+       rate goal; flat timing misses by up to 7.5 ps
+     - +5.7 ps (sign-off)
+     - 0 (sign-off)
+     - +6.5 ps (sign-off)
+     - 0
+     - 0
+     - 4,197.2 um2
+     - `Top route, twelfth try <top_route_twelfth.rst>`_

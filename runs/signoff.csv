@@ -23,16 +23,16 @@ phonolite_mac,bench_march_cycles,2597
 phonolite_mac,bench_prim_rate_pct,99
 phonolite_mac,bench_register_access_cycles,5
 phonolite_mac,bench_write_rate_pct,99
-phonolite_mac,cell_area_um2,4370.94
+phonolite_mac,cell_area_um2,4197.16
 phonolite_mac,core_area_um2,103554
 phonolite_mac,die_area_um2,103554
 phonolite_mac,excepted_endpoints,190
 phonolite_mac,exceptions,29
-phonolite_mac,hold_slack_ns,0.005316
+phonolite_mac,hold_slack_ns,0.00651
 phonolite_mac,max_delays_ns,5.7776
 phonolite_mac,period_ns,0.8888
-phonolite_mac,power_mw,193.776
-phonolite_mac,setup_slack_ns,-0.036208
+phonolite_mac,power_mw,193.057
+phonolite_mac,setup_slack_ns,0.005697
 phonolite_mac,synth_cells,23893
 phonolite_mac,timed_endpoints,31000
-phonolite_mac,wire_length_um,429592
+phonolite_mac,wire_length_um,425318

@@ -194,4 +194,185 @@ The step (09:40 to 10:10) added 59 hold buffers on 43 endpoints, mended
    u_primitive_table/u_table_ram_0/u_macro/raddr_in[3] (fakeregfile_128x64)  392.01  398.60    6.59 (MET)
 
 that is, setup +6.85 ps at SS and hold +6.6 ps at FF, against the eleventh
-try's slew step at -0.99 ps and +6.6 ps. The shift step started at 10:11.
+try's slew step at -0.99 ps and +6.6 ps.
+
+The shift step started at 10:11 and was cut off with the session. In the
+next session, on the same build folder, ``make eco-top FLOW_CORES=14`` was
+run again with ``-o`` for every digest, so that it went on from the slew
+step's database (``eco/steps/2_slew``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Figures
+   * - setup slack
+     - 10:57 to 10:58
+     - setup +6.85 ps; 16,052 pins written with their setup slack for the
+       shift step
+   * - shift
+     - 10:58 to 11:31
+     - hold in shift mode -12.32 ps before, 30 hold buffers on 14 endpoints,
+       +12.03 ps after; 44 nets rerouted (router violations 117, 110, 111,
+       4, 0); setup +6.77 ps at SS
+   * - last step
+     - 11:32 to 12:05
+     - no hold buffer removed; 5 hold buffers on 4 endpoints, 10 endpoints
+       left short of its 12 ps target for their setup slack (the table
+       macros' read address and enable pins, hold +6.8 to +9.0 ps at FF,
+       setup +47 to +56 ps); 9 nets rerouted (router violations 132, 105,
+       106, 7, 0)
+   * - final report, GDS, picture
+     - 12:05 to 12:13
+     - static IR drop 1.07% on VDD, 1.10% on VSS
+
+The flow's final report of the last step::
+
+   tns max 0.00
+   u_write_ingress/write_ready$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1246.36 1239.72    6.64 (MET)
+   u_write_ingress/group_meshlet[4]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  465.68  478.03   12.35 (MET)
+   u_primitive_table/u_table_ram_0/u_macro/raddr_in[3] (fakeregfile_128x64)  392.01  398.60    6.59 (MET)
+
+that is, setup +6.64 ps at SS, hold +12.35 ps at SS and +6.59 ps at FF on
+the flow's extraction. These are estimates on the typical-only macro views.
+
+.. image:: phonolite_mac_route_twelfth_eco.png
+   :width: 400
+
+Sign-off
+--------
+
+``signoff run signoff/phonolite_mac.toml -j 14 --record`` on the last
+step's database (12:13 to 12:39) passed every check but one: ``slack``
+failed only because nothing failed under the pending row for the top's
+slack, which still named the tenth try. The row was taken out and the whole
+run repeated (12:39 to 13:01)::
+
+   PASS  slack        54 of 54 items passed, 101 s
+   PASS  clocks       21 of 21 items passed, 546 s
+   PASS  drc          3 of 3 items passed, 1239 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_write_rate_pct: 99 (at least 100) [open: 99% with fetches in list streams taking macro cycles first; the goal is 100%]
+   SIGNOFF OPEN phonolite_mac (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top passes on the current RTL, on the signed-off
+partition. The verdict is OPEN, not PASS, for the bench's write rate during
+a fetch stream (99% against 100%), a goal that is open on the RTL as it
+stands and that no layout changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tenth try, last ECO step
+     - Twelfth try, last ECO step
+   * - Setup at SS
+     - -36.2 ps on 8 endpoints (``fetch_not_live``)
+     - +5.7 ps (``alloc_meshlet[3]`` to ``write_ready``)
+   * - Hold
+     - +5.3 ps
+     - +6.5 ps at FF (a table macro's read address)
+   * - Port register skew
+     - 96.9 ps at SS
+     - passes (below 44.4 ps at every corner)
+   * - Worst slew at SS
+     - 328.6 ps at ``eco_clock_0/A``
+     - 252.4 ps at a data pin (limit 320)
+   * - Static IR drop, VDD
+     - 1.23%
+     - 1.23%
+   * - Cell area
+     - 4,370.9 um2
+     - 4,197.2 um2
+   * - Power
+     - 193.8 mW
+     - 193.1 mW
+
+The port skew figure beside the check comes from ``make probe-top-ports``
+on the same database (the flow's extraction, SS alone loaded): 1,650 port
+registers with a mean clock arrival of 446.9 ps, the furthest
+``u_primitive_table/fetch_live_prim[2]`` at +34.8 ps, none beyond 44.4 ps.
+``u_fetch_crossbar/fetch_rsp_valid``, moved by the slew step, no longer
+leads the list. Timing through the table macros is an estimate, because
+they have only a typical timing view.
+
+Flat timing, targets, scan shift and X check
+--------------------------------------------
+
+``make scan-sim``, ``make xcheck``, ``make flat-timing`` and ``make
+targets`` were run on the same database and the signed-off partition
+(12:39 to 13:14, beside the second sign-off run). The scan shift
+simulation passed on all 38 chains of the top (6 of its own and 8 in each
+partition) and on the partition alone, and the X check passed (12 outputs
+known in 941 samples after reset).
+
+Flat timing failed on 5 of its 9 sessions, each by less than 8 ps. Every
+session annotated every net and clocked all 27,004 registers::
+
+    mode  corner  setup_wns_ps  setup_tns_ps  setup_violators  hold_wns_ps  hold_tns_ps  hold_violators  slew_violators
+    func      SS         -1.17         -1.17                1        14.56         0.00               0               0
+    func      FF        163.07          0.00                0        -0.08        -0.08               2               0
+   shift      FF        596.65          0.00                0        -7.52      -143.35              50               0
+   FAIL func SS: negative setup slack -1.17 ps at u_write_ingress/write_ready$_SDFF_PN0_/D
+   FAIL func FF: negative hold slack -0.08 ps at bank_0/u_write_transpose/gen_group[0].gen_component[2].lane_data[155]$_DFF_P_/SI
+   FAIL shift FF: negative hold slack -7.52 ps at fetch_rsp_data[17]
+
+``bist`` reads as ``func`` at every corner, and the other sessions pass.
+The two port misses come from the port budgets' reference. The
+constraints place each budget at the register whose clock arrival is
+nearest the mean. Sign-off takes that mean over the top's registers and
+the partitions' views, while a flat session takes it over every register of
+both levels, whose partition registers arrive later. In ``shift`` at FF the
+flat reference is a partition register at 278.6 ps, while the fetch
+crossbar's lane registers that drive ``fetch_rsp_data`` are clocked at 230.5
+ps, so the output's hold budget is 7.5 ps short. In ``func`` the same
+outputs pass by 3.6 ps. Sign-off's setup at ``write_ready`` (+5.7 ps) reads
+-1.17 ps flat for the same reason. The hold miss inside the partition
+(-0.08 ps at ``bank_0``, -0.01 ps at ``bank_2``, on a scan input) is the
+partition's own path, 3.7 ps worse flat than the partition's +3.6 ps alone.
+None of the three was mended. An ECO on the top changes the first two, and
+the third needs a partition ECO, its sign-off and new views.
+
+Targets failed 4 of 30 rows::
+
+   FAIL clock_skew all clk: 134.1 against 100.0 ps (407.5 to 541.7 ps, earliest bank_0/u_macro_port_3/u_sram/u_macro/clk)
+   FAIL sram_setup_slack attribute_bank input: 42.8 against 45.0 ps (16 macros, 2208 pins timed, 0 held constant, 0 untimed, worst bank_0/u_macro_port_2/u_sram/u_macro/we_in)
+   FAIL sram_setup_slack phonolite_mac input: 4.8 against 45.0 ps (4 macros, 544 pins timed, 32 held constant, 0 untimed, worst u_primitive_table/u_table_ram_0/u_macro/raddr_in[4])
+   FAIL sram_setup_slack phonolite_mac output: 26.2 against 45.0 ps (4 macros, 256 pins timed, 0 held constant, 0 untimed, worst u_primitive_table/u_table_ram_0/u_macro/rdata_out[21])
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Ninth try (RTL at the freeze)
+     - Twelfth try
+   * - ``clk`` insertion at SS, both levels
+     - 592.2 ps
+     - 541.7 ps (partition 521.9 ps)
+   * - ``clk`` skew over both levels
+     - 146.5 ps
+     - 134.1 ps
+   * - ``reg_clk`` insertion and skew
+     - 110.1 ps, 3.9 ps
+     - 106.2 ps, 4.5 ps
+   * - SRAM setup margin, partition inputs
+     - passed (partition's sixth pass)
+     - 42.8 ps
+   * - SRAM setup margin, table inputs and outputs
+     - -7.0 ps, -1.8 ps
+     - 4.8 ps, 26.2 ps
+   * - static drop, partition plus top
+     - 0.430% + 1.546% = 1.959%
+     - 0.487% + 1.327% = 1.793%
+   * - placed cells
+     - 164,679
+     - 154,792
+   * - scan chains
+     - longest 784 at the top
+     - longest 796 at the top, 718 in the partition
+
+SLVT share is 0% at both levels, and utilization, aspect ratio, channels
+and the scan rows pass. The SRAM margins are estimates on the macros'
+typical views.

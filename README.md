@@ -12,48 +12,39 @@ levels.
 
 ![Routed partition attribute_bank, seventh pass after its last ECO step, signed off](runs/attribute_bank_route_seventh_final.png)
 
-![Routed top phonolite_mac, twelfth try before its ECO chain, on the partition's final views](runs/phonolite_mac_route_twelfth.png)
+![Routed top phonolite_mac, twelfth try after its ECO chain, every sign-off check passing](runs/phonolite_mac_route_twelfth_eco.png)
 
-The design is **not signed off**: the partition is, the top is not. The RTL
-changed after the freeze for seven port rules that directed cases of the
-bench's `ports` run found broken (specification, RTL freeze): the write
-ingress, allocator, primitive queue, release queue, fetch pipeline and
-register port at the top, and the macro port in the partition. Every bench
-run, coverage (100% of lines and branches) and the mutant bars pass on the
-changed RTL, and CI passes. Layout figures that name the top's ninth try or
-the partition's sixth or an earlier pass were measured on the RTL before
-these changes.
+The design is **not signed off**. The partition is signed off (SIGNOFF
+PASS). The top passes every check of its whole `signoff` run, and the
+verdict is SIGNOFF OPEN for one goal, the bench's write rate during a fetch
+stream (99% against 100%), which no layout changes. The RTL changed after
+the freeze for seven port rules that directed cases of the bench's `ports`
+run found broken (specification, RTL freeze): the write ingress, allocator,
+primitive queue, release queue, fetch pipeline and register port at the
+top, and the macro port in the partition. Every bench run, coverage (100%
+of lines and branches) and the mutant bars pass on the changed RTL, and CI
+passes. Layout figures that name the top's ninth try or the partition's
+sixth or an earlier pass were measured on the RTL before these changes.
 
-The partition `attribute_bank` is signed off on the current RTL: its whole
-`signoff` run gave SIGNOFF PASS on the seventh pass after a last ECO step
-(`make abstract-bank FLOW_CORES=10`, `runs/bank_route_seventh.rst`), with
-setup +5.1 ps at SS and hold +3.6 ps at FF (estimates). The step
-(`flow/eco_bank_final.tcl`) takes hold buffers off input paths that are
-short of setup where at least 3 ps of hold stay; it closed the seventh
-pass's 1.2 ps miss on two input registers.
+The partition `attribute_bank` gave SIGNOFF PASS on the seventh pass after
+a last ECO step (`make abstract-bank FLOW_CORES=10`,
+`runs/bank_route_seventh.rst`), with setup +5.1 ps at SS and hold +3.6 ps at
+FF (estimates). The step (`flow/eco_bank_final.tcl`) takes hold buffers off
+input paths that are short of setup where at least 3 ps of hold stay. The
+partition was rebuilt once on a new machine from an empty build folder with
+every recorded figure the same, and signed off again.
 
-The top's tenth try, on the seventh pass's views before that step, ran its
-whole ECO chain (`runs/top_route_tenth.rst`). Its whole `signoff` run
-failed: setup -36.2 ps at SS on 8 endpoints (`fetch_not_live`), port
-register skew 96.9 ps against 44.4, the slew at one ECO clock buffer's
-input 328.6 ps against 320, and the partition it was built on was not
-signed off. Its setup misses and port skew come from upper clock tree nets
-whose far leaves sat behind long wires. The tree step now splits such nets
-(`flow/tree_split.tcl`). The eleventh try, on the partition's final views
-(`runs/top_route_eleventh.rst`), came out of detailed routing at setup
--1.05 ps at SS and hold -13.6 ps at FF (estimates), against -25.2 and
--10.8 ps on the tenth.
-The build machine was then replaced with its build folder. The partition
-was rebuilt by one `make abstract-bank` with every recorded figure the
-same, and signed off again. The eleventh try's tree, rebuilt the same, put
-100 port registers more than 24.4 ps after their mean on placement
-parasitics (60 beyond sign-off's 44.4 ps), so its ECO chain was not run.
-The tree step now also feeds late port register subtrees from higher in
-the tree (`flow/port_leaf_lift.tcl`), which left one such register,
-`u_fetch_crossbar/fetch_rsp_valid` at +53.3 ps. The twelfth try, with that
-step (`runs/top_route_twelfth.rst`), came out of detailed routing at setup
-+0.88 ps at SS and hold -4.96 ps at FF (estimates), and its ECO chain was
-started.
+The top's twelfth try (`runs/top_route_twelfth.rst`), built by `make
+route-top` and `make eco-top` on the partition's final views, passes every
+sign-off check with setup +5.7 ps at SS, hold +6.5 ps at FF and every port
+register within 34.8 ps of the mean at SS (estimates). Against the tenth
+try, which failed setup, port register skew and one clock pin's slew, its
+tree step splits upper clock nets whose far leaves sat behind long wires
+(`flow/tree_split.tcl`) and feeds late port register subtrees from higher in
+the tree (`flow/port_leaf_lift.tcl`), and its slew step moves a register
+that sits alone on a long clock net toward its buffer
+(`flow/eco_lone_register.tcl`). Flat timing over both levels misses by up
+to 7.5 ps, and four of the project's own targets are missed (below).
 The ninth try's clock split (`flow/eco_clock.tcl`) names that layout's tree
 buffers, so it is no longer a step of the build. It stays in the tree and
 runs on the files of commit 7d23b0b.
@@ -72,59 +63,59 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | Fetch latency without collision | at most 8 cycles | 6 | bench `workload`, commit b8a222d |
 | March C- over 20 macros, start to done | at most 3,000 cycles | 2,597 | bench `bist`, commit b8a222d |
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit b8a222d |
-| SLVT share of cells | at most 25% | 0% at both levels | routed layouts built by make, `runs/targets.rst` |
-| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5 of 784 and 1 of 53 | routed layouts built by make, `runs/targets.rst` |
-| Placed cells | about 104,000 | 164,679 routed standard cells with tree and repair buffers (4 x 32,872 + 33,191), counted by the targets script | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| SLVT share of cells | at most 25% | 0% at both levels | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5, longest 796, and the register domain's chain of 53; shift simulation passes on all 38 chains | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Placed cells | about 104,000 | 154,792 routed standard cells with tree and repair buffers (4 x 30,614 + 32,336), counted by the targets script (open) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Setup WNS at SS, partition | 0 | +5.1 ps (estimate) | `runs/bank_route_seventh.rst`, seventh pass after its last ECO step (flow 246f257) |
 | Hold WNS, partition | 0 | +3.6 ps (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
-| Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route.rst`, sixth try |
+| Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Port register skew, partition | 44.4 ps | 29.2 ps at FF, 26.1 ps at SS (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
-| Top setup WNS at SS | 0 | -36.2 ps in `func` and `bist` on 8 endpoints (open, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step (flow 7c66c8b) |
-| Top hold | 0 | met in `func`, `bist` and `shift` (+5.3 ps, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
-| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run (drop 1.23%) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
-| Top slew | 320 ps | 328.6 ps at one ECO clock buffer's input, `eco_clock_0/A` (open) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
-| Port register skew, top | 44.4 ps | 96.9 ps at SS, 97.9 at TT, 100.5 at FF (open, estimate) | `runs/top_route_tenth.rst`, tenth try, last ECO step |
-| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 592.2 ps at the top and 590.9 ps in a partition; skew 146.5 ps over both levels (open); `reg_clk` 110.1 ps, skew 3.9 ps | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Static drop, partition plus top | 2% | 0.430% + 1.546% = 1.959% | `runs/top_route.rst`, ninth try, last ECO step's second version |
-| Flat timing, both levels | no negative slack | setup -7.0 ps at SS in `func` and `bist` on 6 endpoints (open); hold met (+0.23 ps at FF); no pin over the slew limit (timing figures estimates) | `runs/top_route.rst`, ninth try, last ECO step's second version |
+| Top setup WNS at SS | 0 | +5.7 ps (estimate) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step (flow aaf60fc) |
+| Top hold | 0 | met in `func`, `bist` and `shift` (+6.5 ps at FF, estimate) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, the goals check open on the write rate | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Top DRC, LVS, routing, static IR drop | clean, 1.5% share | pass in the whole run (drop 1.23%) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Top slew | 320 ps | 252.4 ps at SS | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Port register skew, top | 44.4 ps | passes at every corner; 34.8 ps at SS on the flow's extraction (estimate) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 541.7 ps at the top and 521.9 ps in a partition; skew 134.1 ps over both levels (open); `reg_clk` 106.2 ps, skew 4.5 ps | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Static drop, partition plus top | 2% | 0.487% + 1.327% = 1.793% | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| SRAM setup margin in `func` at SS | 45 ps | partition inputs 42.8 ps, outputs 209.4 ps; table inputs 4.8 ps, outputs 26.2 ps (open, estimates) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Flat timing, both levels | no negative slack | setup -1.17 ps at SS at `write_ready`; hold -0.08 ps at FF inside a partition and -7.5 ps at FF in `shift` at 50 `fetch_rsp_data` outputs (open); no pin over the slew limit (estimates) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 
 ## What is open
 
-- The top on the current RTL. The tenth try's whole sign-off run failed on
-  setup (-36.2 ps), port register skew (96.9 ps), one clock buffer's input
-  slew (328.6 ps) and the level of the partition that it was built on. The
-  twelfth try, with the tree split and the leaf lift, on the signed-off
-  partition, is routed with setup +0.88 ps and hold -4.96 ps at FF on its
-  base; its ECO chain, whole sign-off run, flat timing and targets are to
-  come. Its tree step leaves
-  `fetch_rsp_valid` 53.3 ps after the port registers' mean on placement
-  parasitics, beyond sign-off's 44.4 ps: the register sits by its port at
-  the south edge, 80 um or more from any ungated leaf inside the step's
-  window. The flat timing, register clock latency, static drop over both
-  levels and placed-cell rows of the table above are of the ninth try, on
-  the RTL at the freeze.
+- The bench's write rate during a fetch stream, 99% against 100%. It is the
+  one item that keeps the top's whole sign-off run at SIGNOFF OPEN, and it
+  stands in `signoff/pending`. Fetches take each macro cycle first, so list
+  streams that read one macro in every cycle hold that macro's writes back.
+- Flat timing over both levels on the twelfth try. The port budgets refer
+  to the register nearest the mean clock arrival, which a flat session
+  takes over both levels' registers and sign-off over the top's registers
+  and the partitions' views. Measured so, setup at `write_ready` reads
+  -1.17 ps at SS and hold at 50 `fetch_rsp_data` outputs -7.5 ps at FF in
+  `shift`. A partition scan input reads -0.08 ps of hold at FF, 3.7 ps
+  worse than the partition alone. None was mended by ECO.
+- Own targets on the twelfth try: skew over both levels 134.1 ps against
+  100, and SRAM setup margin against 45 ps at the partition's inputs
+  (42.8 ps) and at the table's inputs and outputs (4.8 and 26.2 ps,
+  estimates).
 - The partition's tree has the same kind of net as the top's
   (`clknet_1_1__leaf_clk_regs`, 15 leaves, 76 ps to its far leaf at both
   SS and FF); the tree split is a top step only, since the partition is
   signed off and a change to its tree redoes it from the tree step.
-- On the ninth try (RTL at the freeze): skew over both levels 146.5 ps
-  against 100 (own target), flat timing setup -7.0 ps at
-  `u_table_ram_0/raddr_in[1]`, and SRAM setup margin at the table against
-  45 ps, inputs -7.0 ps and outputs -1.8 ps (own target, estimates).
-- The bench's write rate during a fetch stream, 99% against 100%.
-- Placed cells, 164,679 routed standard cells on the ninth try against the
-  plan's 104,000.
+- Placed cells, 154,792 routed standard cells on the twelfth try against
+  the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout. On this machine `make abstract-bank
   FLOW_CORES=10` took 4 h 4 min from an empty build folder in one
   invocation (detailed routing 55 minutes, the four ECO passes 2 h 16 min,
   the last ECO step 27 minutes); the top took 1 h 22 min from placement
-  to its routed GDS on 10 threads (the eleventh try) and 2 h 27 min for
-  its ECO chain on 14 (the tenth), so a build is taken over more than one
-  session, each `make` going on from the last stage that ended.
+  to its routed GDS on 10 threads (the eleventh try) and 2 h 34 min for
+  its ECO chain on 14 (the twelfth, over two sessions), so a build is
+  taken over more than one session, each `make` going on from the last
+  stage that ended, with `-o` for every digest in `build/flow/digests`.
 
 ## Tools
 
