@@ -778,6 +778,19 @@ step (table above) took that register beside a leaf 96 um away, 5.9 ps from
 the mean on placement parasitics, and port register skew passed at every
 corner in the eighth try's whole sign-off run.
 
+The top's slew step also moves a register that sits alone on a clock net
+driven by a tree buffer, where its clock pin reads more than 60 ps of slew
+at SS on the ECO stage's extraction. The register goes midway toward that
+buffer while the setup slack through its data input and its output both
+stay above 50 ps. The ECO stage's leaf split leaves a net of one sink as it
+is, and a buffer beside the register both loads the long net and clocks the
+register later. On the twelfth try the leaf lift fed
+``u_fetch_crossbar/fetch_rsp_valid`` from a buffer about 130 um north of
+it, and the ECO stage's extraction read 79.8 ps of slew at its clock pin.
+The move halved that wire, and sign-off then passed clock slew and port
+register skew at every corner, with that register no longer the furthest
+from the mean.
+
 Power grid
 ----------
 
