@@ -34,9 +34,10 @@ Clocks and resets
 are active low and asynchronous to every clock at the pin. Each is
 synchronized in its own domain, so a reset must stay asserted for at least
 three cycles of its clock while that clock runs. The outcome of each reset
-alone is given under `Resets`_. ``reg_clk`` may stop between register accesses
-while ``clk`` runs. The core goes on working, and accesses are served once
-``reg_clk`` runs again.
+alone is given under `Resets`_. At power-up ``reg_rst_n`` is held for three
+``reg_clk`` cycles with ``reg_clk`` running before ``rst_n`` is released.
+After that, ``reg_clk`` may stop between register accesses while ``clk`` runs.
+The core goes on working, and accesses are served once ``reg_clk`` runs again.
 
 Ports
 -----
