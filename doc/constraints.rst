@@ -88,8 +88,15 @@ view taken at no transition let the top deliver 599 ps to a scan input and
    * - ``views.sdc``
      - timing views of the level
 
-Port delays count from the mean clock arrival at the registers. Before the
-tree is built they are set against the ideal clock. Inputs are driven by
+Port delays count from the mean clock arrival at the registers, which stands
+for the clock arrival at the neighbouring blocks' registers: the core's tree
+clocks them to the same insertion delay and skew targets as this block's.
+The mean is taken over every register that the clock reaches in the mode,
+those behind clock gates included. Sign-off times each level on its own and
+reads a partition as its timing view, so at the top the mean counts the
+top's own registers. Flat timing over both levels counts the registers of
+both, with the clock gates held open before the constraints are read. Before
+the tree is built the delays are set against the ideal clock. Inputs are driven by
 ``BUFx2_ASAP7_75t_R``, the clock pins by ``BUFx4_ASAP7_75t_R``, and every
 output drives 4 fF. Every ``-min`` delay is 0.
 

@@ -36,23 +36,22 @@ foreach bank $banks {
   read_spef -path [get_full_name $bank] $::env(FLAT_BANK_SPEF)
 }
 
+# clock gates held open
+# with SE at 1 OpenSTA passes only the falling edge through the gate's conditional arc, so its
+# registers go untimed. SE is set to 0 on the gates alone, which leaves the enable unknown and
+# passes both edges. The enable's own gating check is then timed too, which only adds checks.
+# The gates are opened before the constraints are read, since the port budgets take the mean clock
+# arrival over the registers that the clock reaches at that point: the registers behind the gates
+# then count in every mode, as they do at sign-off.
+set gates [get_cells -hier -filter "ref_name=~ICG*" *]
+foreach gate $gates {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+puts "flat timing: [llength $gates] clock gates held open by SE at 0 in $mode"
+
 # constraints
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 # the partition's RAMs carry the same 10% as in the partition's own constraints, which are not read here
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-
-# clock gates held open
-# with SE at 1 OpenSTA passes only the falling edge through the gate's conditional arc, so its
-# registers go untimed. SE is set to 0 on the gates alone, which leaves the enable unknown and
-# passes both edges. The enable's own gating check is then timed too, which only adds checks.
-set opened 0
-foreach gate [get_cells -hier -filter "ref_name=~ICG*" *] {
-  set enable [get_pins [get_full_name $gate]/SE]
-  if { [sta::pin_sim_logic_value $enable] == 1 } {
-    set_case_analysis 0 $enable
-    incr opened
-  }
-}
-puts "flat timing: $opened clock gates held open by SE in $mode"
