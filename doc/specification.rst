@@ -716,6 +716,22 @@ eight buffers for hold at FF, and sign-off read setup -1.2 ps at SS. The
 step removed ten buffers on ten input paths, and sign-off then read setup
 +5.1 ps and hold +3.6 ps.
 
+The partition's margin step follows its last ECO step. The flow repairs
+setup to zero, while the requirements keep 45 ps of setup slack on the
+functional SRAM paths. The worst of them start at the read request registers
+beside the spine edge and cross the partition through the read path's row
+compare and the macro port's address multiplexer to the macros on the outer
+edge, and the macros hang on a branch of the register tree of their own,
+ahead of those registers' leaves. On each macro input under 50 ps of setup
+slack at SS, every standard-Vt logic cell of the worst path takes its low-Vt
+twin, which has the same footprint and pins, so that no wire changes; the
+timing is read again after each round, until every input has 50 ps. The
+step then puts a delay buffer ahead of each endpoint under 10 ps of hold at
+FF whose path starts at a register, under the setup rule above. Flat timing
+over both levels reads hold inside the partition up to 4 ps worse than the
+partition alone, and sign-off's extraction reads it up to 2 ps worse than
+the flow's. Paths from the partition's inputs are left to the last ECO step.
+
 The flow's constraints time the register domain from ``reg_clk``, and its
 crossings into the ``clk`` domain have no hold check there. In ``shift`` the
 domain runs on ``clk`` behind its clock multiplexer, and on the sixth try it
@@ -766,30 +782,19 @@ it are kept in folders of their own, so a change to this step alone starts
 it again from the same input.
 
 Sign-off holds the registers on port paths within 44.4 ps of their mean
-clock arrival. One register, ``u_fetch_crossbar/fetch_rsp_valid``, stood
-50.0 ps over on the sixth try's final database and 47.6 ps over on the
-seventh try's routed database, on a
-south-edge leaf that the tree reached through about 150 ps of wire. A slew
-step edit that gave each late port register a clock buffer of its own, fed
-from the net above its leaf, was tried on the seventh try and taken out: 36
-such buffers loaded that net to 155 fF and 184 ps of slew at SS, and the
-leaves below it came out up to 189 ps slower. The tree step's port register
-step (table above) took that register beside a leaf 96 um away, 5.9 ps from
-the mean on placement parasitics, and port register skew passed at every
-corner in the eighth try's whole sign-off run.
+clock arrival. A port register on a leaf that the tree reaches through a long
+wire comes late, and the tree step's port register step (table above) takes
+it beside a nearer leaf. The flow gives no late port register a clock buffer
+of its own fed from the net above its leaf, since a buffer for each such
+register loads that net and slows every leaf below it.
 
 The top's slew step also moves a register that sits alone on a clock net
 driven by a tree buffer, where its clock pin reads more than 60 ps of slew
 at SS on the ECO stage's extraction. The register goes midway toward that
 buffer while the setup slack through its data input and its output both
 stay above 50 ps. The ECO stage's leaf split leaves a net of one sink as it
-is, and a buffer beside the register both loads the long net and clocks the
-register later. On the twelfth try the leaf lift fed
-``u_fetch_crossbar/fetch_rsp_valid`` from a buffer about 130 um north of
-it, and the ECO stage's extraction read 79.8 ps of slew at its clock pin.
-The move halved that wire, and sign-off then passed clock slew and port
-register skew at every corner, with that register no longer the furthest
-from the mean.
+is, and a buffer beside the register would both load the long net and clock
+the register later.
 
 Power grid
 ----------

@@ -42,6 +42,13 @@ digest_bank_route = $(ROUTE_INPUTS) flow/attribute_bank/route.mk constraints/att
 digest_bank_views = $(VIEW_INPUTS) constraints/attribute_bank/views.sdc constraints/attribute_bank/views_transitions.tcl
 digest_bank_eco = $(ECO_INPUTS) flow/eco_bank.tcl flow/route_retry.tcl
 digest_bank_eco_final = flow/eco_bank_final.tcl flow/eco_removal.tcl flow/eco_common.tcl flow/route_retry.tcl
+digest_bank_eco_margin = flow/eco_bank_margin.tcl flow/eco_common.tcl flow/route_retry.tcl
+# what the top takes from the partition: its abstract, which the top's placement reads; its timing
+# views, on which the top's last ECO step repairs setup and hold; and its GDS, for the top's merge
+# (named from the checkout, so that a digest holds no absolute path)
+digest_bank_lef = $(patsubst $(CURDIR)/%,%,$(BANK_VIEWS)/attribute_bank.lef)
+digest_bank_libs = $(patsubst $(CURDIR)/%,%,$(foreach corner,slow typical fast,$(BANK_VIEWS)/attribute_bank_$(corner).lib))
+digest_bank_gds = $(patsubst $(CURDIR)/%,%,$(BANK_FINAL)/6_final.gds)
 digest_top_rtl = $(SYNTH_INPUTS) flow/phonolite_mac/config.mk
 digest_top_synth = flow/common.mk flow/phonolite_mac/config.mk constraints/phonolite_mac/func.sdc
 digest_top_place = $(PLACE_INPUTS) $(wildcard flow/phonolite_mac/*.tcl) $(wildcard constraints/phonolite_mac/*.sdc)
@@ -56,6 +63,10 @@ $(DIGESTS)/%: FORCE
 	@mkdir -p $(@D)
 	@{ sha1sum $(digest_$*); echo '$(FLOW_DONT_USE) $(NUM_CHUNKS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the partition's outputs, once they are written
+$(DIGESTS)/bank_lef $(DIGESTS)/bank_libs: $(BANK_VIEWS)/views.done
+$(DIGESTS)/bank_gds: $(BANK_FINAL)/6_eco_margin.done
 
 # synthesis waits on the RTL files that its level elaborates, as named in the canonical RTLIL,
 # so a change to the other level's RTL redoes only the cheap canonical read
@@ -103,7 +114,7 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
 # the ECO passes, then a last step on their result; the last step's database is the final one
-eco-bank: $(BANK_FINAL)/6_eco_final.done
+eco-bank: $(BANK_FINAL)/6_eco_margin.done
 
 # a pass whose detailed route lists a net to reroute (flow/eco_bank.tcl) runs again from its input,
 # at most five times in all
@@ -142,20 +153,39 @@ $(BANK_STEPS)/passes/6_final.odb: $(BANK_FINAL)/6_eco.done
 # (flow/eco_bank_final.tcl), then the final report and GDS
 $(BANK_FINAL)/6_eco_final.done: $(BANK_STEPS)/passes/6_final.odb $(DIGESTS)/bank_eco_final
 	$(call bank_eco_pass,6_eco_final,$(BANK_STEPS)/passes,eco_bank_final.tcl)
+	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report
+	rm -rf $(BANK_STEPS)/final $(BANK_STEPS)/final.new; mkdir -p $(BANK_STEPS)/final.new && \
+	  cp $(BANK_FINAL)/6_final.spef $(BANK_FINAL)/6_1_fill.sdc $(BANK_FINAL)/6_final.odb $(BANK_STEPS)/final.new/ && \
+	  mv $(BANK_STEPS)/final.new $(BANK_STEPS)/final
+	touch $@
+
+# the last ECO step's result, kept in a folder of its own, from which the margin step starts
+$(BANK_STEPS)/final/6_final.odb: $(BANK_FINAL)/6_eco_final.done
+
+# SRAM input setup margin by threshold-voltage swaps and hold margin inside the partition
+# (flow/eco_bank_margin.tcl), then the final report and GDS
+$(BANK_FINAL)/6_eco_margin.done: $(BANK_STEPS)/final/6_final.odb $(DIGESTS)/bank_eco_margin
+	$(call bank_eco_pass,6_eco_margin,$(BANK_STEPS)/final,eco_bank_margin.tcl)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank_eco.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_BANK) FLOW_VARIANT=eco run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 	touch $@
 
-# one session a corner, from the final database
-abstract-bank: $(BANK_VIEWS)/attribute_bank.lef
+# one session a corner, from the final database; a view is replaced only where its content changed
+abstract-bank: $(BANK_VIEWS)/views.done
 
-$(BANK_VIEWS)/attribute_bank.lef: $(BANK_FINAL)/6_eco_final.done $(DIGESTS)/bank_views
-	mkdir -p $(BANK_VIEWS)
+$(BANK_VIEWS)/views.done: $(BANK_FINAL)/6_eco_margin.done $(DIGESTS)/bank_views
+	rm -rf $(BANK_VIEWS).new
+	mkdir -p $(BANK_VIEWS) $(BANK_VIEWS).new
 	for corner in slow typical fast; do \
-	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS) \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_DIR=$(BANK_VIEWS).new \
 	    $(FLOW_BANK) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner || exit 1; \
 	done
+	for file in $(BANK_VIEWS).new/*; do \
+	  cmp -s $$file $(BANK_VIEWS)/$$(basename $$file) || cp $$file $(BANK_VIEWS)/ || exit 1; \
+	done
+	rm -rf $(BANK_VIEWS).new
+	touch $@
 
 # top
 # the top's own cells, with the partitions as black boxes, need no partition views
@@ -175,7 +205,7 @@ synth-top-chunks:
 
 place-top: $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(BANK_VIEWS)/attribute_bank.lef $(DIGESTS)/top_place
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(DIGESTS)/bank_lef $(DIGESTS)/top_place
 	$(FLOW_TOP) do-1_synth do-floorplan do-place
 	$(FLOW_TOP) run RUN_SCRIPT=$(CURDIR)/flow/post_place_reports.tcl RUN_LOG_NAME_STEM=3_6_reports
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac.png IMAGE_STAGE=3_place IMAGE_WIDTH=2000 \
@@ -246,10 +276,16 @@ $(TOP_CHAIN)/6_final.odb: $(TOP_STEPS)/2_slew/6_final.odb
 	$(call keep_step,$(TOP_CHAIN))
 
 # hold buffer removal on paths short of setup, setup and hold repair on the chain's extraction
-# (flow/eco_final.tcl), then the final report and GDS
-$(TOP_FINAL)/6_final.gds: $(TOP_CHAIN)/6_final.odb $(DIGESTS)/top_eco_final
+# (flow/eco_final.tcl), then the final report; a change to the partition's timing views alone
+# redoes this step, and a change to its abstract redoes the top from placement
+$(TOP_FINAL)/6_eco_final.done: $(TOP_CHAIN)/6_final.odb $(DIGESTS)/top_eco_final $(DIGESTS)/bank_libs
 	$(call eco_run_listing,eco_final.tcl,6_eco_final_reroute_nets.txt,6_eco_final,$(TOP_CHAIN))
-	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_TOP) FLOW_VARIANT=eco do-6_report
+	touch $@
+
+# the GDS, with the partition's GDS merged in, again whenever the partition's GDS changes
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_eco_final.done $(DIGESTS)/bank_gds
+	$(FLOW_TOP) FLOW_VARIANT=eco do-gds
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(TOP_WORK)/phonolite_mac_eco.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_TOP) FLOW_VARIANT=eco run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 

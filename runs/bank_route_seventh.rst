@@ -319,3 +319,83 @@ top's placement and tree step)::
 Its recorded figures (setup +5.102 ps, hold +3.607 ps, cell area
 4,948.9 um2, power 36.304 mW) are those of the run above, so
 ``runs/signoff.csv`` did not change.
+
+Margin step
+-----------
+
+Two of the project's own figures on this layout fell short: the targets run
+read 42.8 ps of setup margin at the partition's SRAM inputs against the
+45 ps of the requirements, and flat timing over both levels read hold
+-0.08 ps at FF at a write-transpose scan input in ``bank_0`` (-0.01 ps in
+``bank_2``).
+
+Diagnosis, on the last ECO step's database with the flow's extraction, in
+sessions of their own (``func`` at SS, ``func``, ``bist`` and ``shift`` at
+FF):
+
+* The worst SRAM input, ``u_macro_port_2/u_sram/u_macro/we_in`` at
+  42.77 ps, is reached from ``read_attr_q[1]`` beside the spine edge through
+  two wire buffers, the read path's row compare (``XOR2x2``, ``AND3x1``) and
+  the macro port's write-enable logic (``BUFx2`` driving 12 loads at 82 ps
+  of slew, ``INVx1`` driving 11 at 96 ps, ``OA211x2``), most of it in
+  standard-Vt cells. The macro is clocked off ``clkbuf_0_clk_regs`` by a
+  buffer of its own, 127.5 ps before the register at SS in flat timing,
+  which leaves the path 731.6 ps after the register's clock edge, of which
+  it took 688.8 ps. Thirteen more inputs were under 50 ps, all addresses or
+  write enables of the same kind, the worst ``u_macro_port_1`` ``addr_in[7]``
+  at 44.0 ps. The flow repairs setup to zero, and no step aimed at the
+  45 ps.
+* The hold miss at ``u_write_transpose/gen_group[0].gen_component[2].lane_data[155]``
+  ``/SI`` read +5.26 ps alone on the flow's extraction (+3.6 ps at
+  sign-off): a scan path from ``drain_mask[11]`` on the register tree to a
+  register on a gated capture clock 31 ps later, behind one hold buffer.
+  The ECO passes repaired hold to 6 ps, and 216 register-to-register
+  endpoints, all scan inputs, were under 10 ps at FF in some mode. The
+  others under 10 ps start at the partition's inputs and are judged at the
+  top.
+
+``flow/eco_bank_margin.tcl`` is the new last step of ``make eco-bank``
+(``flow/flow.mk``), on the last ECO step's result, which is now kept in a
+folder of its own. ``make eco-bank FLOW_CORES=8`` with ``-o`` for every
+digest ran it (14:57 to 15:36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+   * - threshold-voltage swaps
+     - one round, 29 cells of the worst paths to low Vt (13 ``OA21x2``,
+       5 ``OR3x1``, 4 ``BUFx2``, 3 ``AND3x1``, ``BUFx6f``, ``INVx1``,
+       ``OA211x2``, ``XOR2x2``); SRAM input setup 42.77 to 56.87 ps
+       (``u_macro_port_3`` ``addr_in[1]``), none under 50 ps
+   * - hold buffers
+     - 216 on 216 scan inputs in one pass, none spared for setup
+   * - detailed route
+     - 432 nets rerouted, router violations 1,162, 166, 148, 3, 0
+   * - final report, GDS, picture
+     - setup +4.65 ps at SS (``write_attr_q[1]``), hold +3.78 ps at FF
+       (``write_data_q[142]``, a path from an input)
+
+Read again on the result in the same kind of session: the SRAM inputs had
+at least 56.85 ps at SS, and every register-to-register endpoint at least
+9.53 ps of hold at FF in ``func`` and ``shift``.
+
+``make abstract-bank`` (15:36 to 15:39) wrote the three views again. The
+LEF is unchanged, so it was not replaced, and the Liberty arcs moved by
+about 0.02 ps (mean register latency 213.6 ps against 213.5).
+
+.. image:: attribute_bank_route_seventh_margin.png
+   :width: 400
+
+The whole sign-off run (``signoff run signoff/attribute_bank.toml -j 8
+--record``, 15:36 to 15:51)::
+
+   PASS  slack        54 of 54 items passed, 238 s
+   PASS  clocks       15 of 15 items passed, 661 s
+   PASS  drc          3 of 3 items passed, 778 s
+   PASS  mutants      2 of 2 items passed, 846 s
+   SIGNOFF PASS attribute_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its recorded figures: setup +3.675 ps, hold +4.188 ps, cell area
+4,964.7 um2, power 36.318 mW (``runs/signoff.csv``).

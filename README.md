@@ -137,7 +137,7 @@ Debian package `rumur`.
 | `make xcheck` (CI) | four-state simulation of the RTL, no control output unknown after reset |
 | `make unit` (CI) | unit test of the register port's BIST result pins, with a synchronizer that can resolve a cycle late |
 | `make model` | the Murphi models of the chunk lifecycle and the count pipeline |
-| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database, up to three times more on its result, and a last step on input paths short of setup |
+| `make route-bank`, `make eco-bank` | the partition to GDS, then the ECO stage on the routed database, up to three times more on its result, a last step on input paths short of setup, and the margin step on SRAM input setup and hold inside the partition |
 | `make route-top`, `make eco-top` | the top on the partition's views, to GDS and through the ECO stage |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views` |
 | `make signoff` | both levels from a clean checkout, a whole `signoff` run of each with `--record`, and the checks below |
