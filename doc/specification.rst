@@ -855,11 +855,12 @@ these changes, except where a row says otherwise.
        55.9% routed
    * - ``attribute_bank`` on the current RTL, routed and signed off
        (seventh pass, built by ``make abstract-bank``, final database after
-       four ECO passes and the last ECO step)
+       four ECO passes, the last ECO step and the margin step)
      - 24,696 after synthesis (sign-off's count), 25,768 placed besides taps
-       (25,778 after the passes, less the ten buffers of the last step)
+       (25,778 after the passes, less the ten buffers of the last step, and
+       the margin step's 216 hold buffers)
      - 5,738 scan flops
-     - 4,948.9 um2 of cells, die 141.4 x 141.4 um, 52.6% utilization placed
+     - 4,964.7 um2 of cells, die 141.4 x 141.4 um, 52.6% utilization placed
    * - ``phonolite_mac`` on the current RTL, synthesized
      -
      - 4,044

@@ -465,3 +465,27 @@ figures before and after.
      - 0
      - 4,197.2 um2
      - `Top route, twelfth try <top_route_twelfth.rst>`_
+   * - ``attribute_bank`` seventh pass with its margin step
+     - ``5389136``, flow ``a0dbf63``
+     - margin step (29 threshold-voltage swaps, 216 hold buffers), GDS and
+       views by ``make eco-bank`` and ``make abstract-bank``, a whole
+       sign-off run: SIGNOFF PASS; SRAM input margin 56.9 ps
+     - +3.7 ps (sign-off)
+     - 0 (sign-off)
+     - +4.2 ps (sign-off)
+     - 0
+     - 0
+     - 4,964.7 um2
+     - `Partition route, seventh pass <bank_route_seventh.rst>`_
+   * - ``phonolite_mac`` twelfth try on the partition's margin step
+     - ``a22e9af``, flow ``a0dbf63``
+     - last ECO step again on the new views, GDS by ``make eco-top``, a
+       whole sign-off run: every check passes, OPEN on the bench's write
+       rate goal; flat timing meets hold and misses setup by 2.37 ps
+     - +5.7 ps (sign-off)
+     - 0 (sign-off)
+     - +6.5 ps (sign-off)
+     - 0
+     - 0
+     - 4,197.2 um2
+     - `Top route, twelfth try <top_route_twelfth.rst>`_

@@ -28,10 +28,10 @@ phonolite_mac,core_area_um2,103554
 phonolite_mac,die_area_um2,103554
 phonolite_mac,excepted_endpoints,190
 phonolite_mac,exceptions,29
-phonolite_mac,hold_slack_ns,0.00651
+phonolite_mac,hold_slack_ns,0.006511
 phonolite_mac,max_delays_ns,5.7776
 phonolite_mac,period_ns,0.8888
-phonolite_mac,power_mw,193.057
+phonolite_mac,power_mw,193.11
 phonolite_mac,setup_slack_ns,0.005697
 phonolite_mac,synth_cells,23893
 phonolite_mac,timed_endpoints,31000

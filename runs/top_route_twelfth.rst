@@ -376,3 +376,69 @@ Targets failed 4 of 30 rows::
 SLVT share is 0% at both levels, and utilization, aspect ratio, channels
 and the scan rows pass. The SRAM margins are estimates on the macros'
 typical views.
+
+On the partition's margin step
+------------------------------
+
+The partition's margin step (``runs/bank_route_seventh.rst``, Margin step)
+changed its GDS and moved its timing views by about 0.02 ps, with its LEF
+unchanged. The top's last ECO step now waits on the views' content and its
+GDS merge on the partition's GDS (``flow/flow.mk``), so ``make eco-top
+FLOW_CORES=14`` with ``-o`` for every other digest ran the last step again
+on the chain's result (15:39 to 16:11) and then the final report, the GDS
+and the picture (to 16:15). The step made the same edits as before (no hold
+buffer removed, 5 hold buffers on 4 endpoints, 9 nets rerouted, router
+violations 132, 105, 106, 7, 0), and the final report equalled the earlier
+one to 0.01 ps: setup +6.64 ps at SS, hold +6.59 ps at FF.
+
+The whole sign-off run on it (``signoff run signoff/phonolite_mac.toml -j 8
+--record``, 16:15 to 16:47)::
+
+   PASS  slack        54 of 54 items passed, 137 s
+   PASS  clocks       21 of 21 items passed, 779 s
+   PASS  drc          3 of 3 items passed, 1901 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN phonolite_mac (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures are those of the run before (setup +5.697 ps, hold +6.511 ps),
+with power 193.11 mW against 193.06.
+
+Flat timing (``make flat-timing``, 16:16 to 16:35) now holds the clock gates
+open before the constraints are read, so that in ``shift`` the port
+budgets' mean counts the registers behind the gates, as sign-off's does.
+With the gates shut when the mean was taken, it left out the fetch
+crossbar's lanes, the write ingress's beat registers and every other gated
+register, and its reference in ``shift`` at FF was a partition register at
+278.6 ps; on the twelfth try's databases before the margin step the change
+alone took hold at ``fetch_rsp_data[17]`` in ``shift`` at FF from -7.52 to
++3.06 ps and left ``func`` as it was. On the current databases::
+
+    mode  corner  setup_wns_ps  setup_tns_ps  setup_violators  hold_wns_ps  hold_tns_ps  hold_violators  slew_violators
+    func      SS         -2.37         -2.37                1        16.10         0.00               0               0
+    func      FF        163.74          0.00                0         2.75         0.00               0               0
+   shift      FF        610.47          0.00                0         2.75         0.00               0               0
+   FAIL func SS: negative setup slack -2.37 ps at u_write_ingress/write_ready$_SDFF_PN0_/D
+   FAIL bist SS: negative setup slack -2.37 ps at u_write_ingress/write_ready$_SDFF_PN0_/D
+
+``bist`` reads as ``func`` at every corner, and ``shift`` passes at SS and TT.
+Hold passes in all nine sessions, worst +2.75 ps at ``fetch_rsp_data[17]``
+at FF in each mode; the partition's scan inputs are no longer among the
+worst. Setup at ``write_ready`` at SS, a path from ``alloc_meshlet[3]``,
+reads -2.37 ps against -1.17 before: its reference, the register nearest
+the mean over both levels, is now
+``bank_3/u_write_transpose/gen_group[0].macro_stored[7]``, clocked at
+475.0 ps. It stays open.
+
+Targets (``make targets``, 16:35 to 16:41) failed 3 of 30 rows::
+
+   FAIL clock_skew all clk: 134.1 against 100.0 ps (407.6 to 541.7 ps, earliest bank_0/u_macro_port_3/u_sram/u_macro/clk)
+   FAIL sram_setup_slack phonolite_mac input: 3.6 against 45.0 ps (4 macros, 544 pins timed, 32 held constant, 0 untimed, worst u_primitive_table/u_table_ram_0/u_macro/raddr_in[4])
+   FAIL sram_setup_slack phonolite_mac output: 26.2 against 45.0 ps (4 macros, 256 pins timed, 0 held constant, 0 untimed, worst u_primitive_table/u_table_ram_0/u_macro/rdata_out[21])
+
+The partition's SRAM inputs now have 56.9 ps and its outputs 210.7 ps. The
+table's read address has 3.6 ps against 4.8 before, since it too is timed
+from the flat reference. Placed cells are 155,656 (the 216 hold buffers in
+each partition), and the static drop 1.796%. The scan shift simulation
+(``make scan-sim``) passed on all 38 chains and the X check (``make
+xcheck``) passed (12 outputs known in 941 samples).

@@ -10,7 +10,7 @@ four hardened partitions (`attribute_bank`) of four 256x128 SRAMs each. The
 block is built in ASAP7 for 1.125 GHz with memory BIST and scan at both
 levels.
 
-![Routed partition attribute_bank, seventh pass after its last ECO step, signed off](runs/attribute_bank_route_seventh_final.png)
+![Routed partition attribute_bank, seventh pass after its margin step, signed off](runs/attribute_bank_route_seventh_margin.png)
 
 ![Routed top phonolite_mac, twelfth try after its ECO chain, every sign-off check passing](runs/phonolite_mac_route_twelfth_eco.png)
 
@@ -26,11 +26,15 @@ of lines and branches) and the mutant bars pass on the changed RTL, and CI
 passes. Layout figures that name the top's ninth try or the partition's
 sixth or an earlier pass were measured on the RTL before these changes.
 
-The partition `attribute_bank` gave SIGNOFF PASS on the seventh pass after
-a last ECO step (`make abstract-bank FLOW_CORES=10`,
-`runs/bank_route_seventh.rst`), with setup +5.1 ps at SS and hold +3.6 ps at
-FF (estimates). The step (`flow/eco_bank_final.tcl`) takes hold buffers off
-input paths that are short of setup where at least 3 ps of hold stay. The
+The partition `attribute_bank` gives SIGNOFF PASS on the seventh pass after
+its last ECO step and a margin step (`make eco-bank`, `make abstract-bank`,
+`runs/bank_route_seventh.rst`), with setup +3.7 ps at SS and hold +4.2 ps at
+FF (estimates). The last ECO step (`flow/eco_bank_final.tcl`) takes hold
+buffers off input paths that are short of setup where at least 3 ps of hold
+stay. The margin step (`flow/eco_bank_margin.tcl`) moves the cells of the
+worst SRAM input paths to low Vt for the 45 ps of SRAM setup margin, and
+puts a hold buffer on each scan input under 10 ps of hold, the margin that
+flat timing takes from hold inside the partition. Before the margin step the
 partition was rebuilt once on a new machine from an empty build folder with
 every recorded figure the same, and signed off again.
 
@@ -43,8 +47,11 @@ tree step splits upper clock nets whose far leaves sat behind long wires
 (`flow/tree_split.tcl`) and feeds late port register subtrees from higher in
 the tree (`flow/port_leaf_lift.tcl`), and its slew step moves a register
 that sits alone on a long clock net toward its buffer
-(`flow/eco_lone_register.tcl`). Flat timing over both levels misses by up
-to 7.5 ps, and four of the project's own targets are missed (below).
+(`flow/eco_lone_register.tcl`). Its last ECO step was run again on the
+partition's views after the margin step, with the same edits, and the whole
+sign-off run again on the new partition with the same figures. Flat timing
+over both levels meets hold and misses setup by 2.37 ps on one input path,
+and three of the project's own targets are missed (below).
 The ninth try's clock split (`flow/eco_clock.tcl`) names that layout's tree
 buffers, so it is no longer a step of the build. It stays in the tree and
 runs on the files of commit 7d23b0b.
@@ -65,11 +72,11 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | Mutants caught | 85% of all, 70% of control | 29 of 30, 19 of 20 | `runs/mutants_first.rst`, commit b8a222d |
 | SLVT share of cells | at most 25% | 0% at both levels | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Scan chains | 8 a partition, 6 at the top, at most 800 flops | partition 8 chains, longest 718; top 5, longest 796, and the register domain's chain of 53; shift simulation passes on all 38 chains | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
-| Placed cells | about 104,000 | 154,792 routed standard cells with tree and repair buffers (4 x 30,614 + 32,336), counted by the targets script (open) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
-| Setup WNS at SS, partition | 0 | +5.1 ps (estimate) | `runs/bank_route_seventh.rst`, seventh pass after its last ECO step (flow 246f257) |
-| Hold WNS, partition | 0 | +3.6 ps (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/bank_route_seventh.rst`, after the last ECO step |
-| Partition utilization | 54% | 52.9% placed, 55.9% routed | `runs/bank_route_fifth.rst` |
+| Placed cells | about 104,000 | 155,656 routed standard cells with tree and repair buffers (4 x 30,830 + 32,336), counted by the targets script (open) | `runs/top_route_twelfth.rst`, on the partition's margin step |
+| Setup WNS at SS, partition | 0 | +3.7 ps (estimate) | `runs/bank_route_seventh.rst`, seventh pass after its margin step (flow a0dbf63) |
+| Hold WNS, partition | 0 | +4.2 ps (estimate) | `runs/bank_route_seventh.rst`, after the margin step |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `runs/bank_route_seventh.rst`, after the margin step |
+| Partition utilization | 54% | 55.1% routed | `runs/top_route_twelfth.rst`, on the partition's margin step |
 | Clock slew at TT | 60 ps | partition 51.1 ps; passes at the top | `runs/bank_route_fifth.rst`, `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Port register skew, partition | 44.4 ps | 29.2 ps at FF, 26.1 ps at SS (estimate) | `runs/bank_route_seventh.rst`, after the last ECO step |
 | Static IR drop | 2% (0.5% partition, 1.5% top) | partition 0.35% | `runs/bank_route_third.rst` |
@@ -80,9 +87,9 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
 | Top slew | 320 ps | 252.4 ps at SS | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Port register skew, top | 44.4 ps | passes at every corner; 34.8 ps at SS on the flow's extraction (estimate) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
 | Register clock latency at SS | at most 595 ps, skew 100 ps | `clk` 541.7 ps at the top and 521.9 ps in a partition; skew 134.1 ps over both levels (open); `reg_clk` 106.2 ps, skew 4.5 ps | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
-| Static drop, partition plus top | 2% | 0.487% + 1.327% = 1.793% | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
-| SRAM setup margin in `func` at SS | 45 ps | partition inputs 42.8 ps, outputs 209.4 ps; table inputs 4.8 ps, outputs 26.2 ps (open, estimates) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
-| Flat timing, both levels | no negative slack | setup -1.17 ps at SS at `write_ready`; hold -0.08 ps at FF inside a partition and -7.5 ps at FF in `shift` at 50 `fetch_rsp_data` outputs (open); no pin over the slew limit (estimates) | `runs/top_route_twelfth.rst`, twelfth try, last ECO step |
+| Static drop, partition plus top | 2% | 1.796% | `runs/top_route_twelfth.rst`, on the partition's margin step |
+| SRAM setup margin in `func` at SS | 45 ps | partition inputs 56.9 ps, outputs 210.7 ps; table inputs 3.6 ps, outputs 26.2 ps (open, estimates) | `runs/top_route_twelfth.rst`, on the partition's margin step |
+| Flat timing, both levels | no negative slack | hold met in all nine sessions (+2.75 ps at FF at `fetch_rsp_data[17]`); setup -2.37 ps at SS at `write_ready` in `func` and `bist` (open); no pin over the slew limit (estimates) | `runs/top_route_twelfth.rst`, on the partition's margin step |
 
 ## What is open
 
@@ -90,28 +97,31 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
   one item that keeps the top's whole sign-off run at SIGNOFF OPEN, and it
   stands in `signoff/pending`. Fetches take each macro cycle first, so list
   streams that read one macro in every cycle hold that macro's writes back.
-- Flat timing over both levels on the twelfth try. The port budgets refer
-  to the register nearest the mean clock arrival, which a flat session
-  takes over both levels' registers and sign-off over the top's registers
-  and the partitions' views. Measured so, setup at `write_ready` reads
-  -1.17 ps at SS and hold at 50 `fetch_rsp_data` outputs -7.5 ps at FF in
-  `shift`. A partition scan input reads -0.08 ps of hold at FF, 3.7 ps
-  worse than the partition alone. None was mended by ECO.
-- Own targets on the twelfth try: skew over both levels 134.1 ps against
-  100, and SRAM setup margin against 45 ps at the partition's inputs
-  (42.8 ps) and at the table's inputs and outputs (4.8 and 26.2 ps,
+- Flat timing over both levels: setup at `write_ready`, on a path from
+  `alloc_meshlet[3]`, reads -2.37 ps at SS in `func` and `bist`. The port
+  budgets count from the register nearest the mean clock arrival, which a
+  flat session takes over both levels' registers and sign-off over the
+  top's own, where the same path passes. Hold passes in every flat
+  session, by 2.75 ps at the least.
+- Own targets: skew over both levels 134.1 ps against 100, and SRAM setup
+  margin against 45 ps at the table's inputs and outputs (3.6 and 26.2 ps,
   estimates).
+- The top's shift step (`flow/eco_shift.tcl`) reads `shift`'s constraints
+  in OpenROAD, where a clock gate whose SE is held at 1 passes no rising
+  edge, so the registers behind the gates go untimed in that step. Sign-off
+  times them and passes hold in `shift`, and flat timing holds the gates
+  open, but the step itself repairs no hold there.
 - The partition's tree has the same kind of net as the top's
   (`clknet_1_1__leaf_clk_regs`, 15 leaves, 76 ps to its far leaf at both
   SS and FF); the tree split is a top step only, since the partition is
   signed off and a change to its tree redoes it from the tree step.
-- Placed cells, 154,792 routed standard cells on the twelfth try against
-  the plan's 104,000.
+- Placed cells, 155,656 routed standard cells against the plan's 104,000.
 - `make signoff` and `make views` have not yet run end to end in one
   invocation from a clean checkout. On this machine `make abstract-bank
   FLOW_CORES=10` took 4 h 4 min from an empty build folder in one
   invocation (detailed routing 55 minutes, the four ECO passes 2 h 16 min,
-  the last ECO step 27 minutes); the top took 1 h 22 min from placement
+  the last ECO step 27 minutes), and its margin step 39 minutes on 8
+  threads; the top took 1 h 22 min from placement
   to its routed GDS on 10 threads (the eleventh try) and 2 h 34 min for
   its ECO chain on 14 (the twelfth, over two sessions), so a build is
   taken over more than one session, each `make` going on from the last
