@@ -442,3 +442,18 @@ from the flat reference. Placed cells are 155,656 (the 216 hold buffers in
 each partition), and the static drop 1.796%. The scan shift simulation
 (``make scan-sim``) passed on all 38 chains and the X check (``make
 xcheck``) passed (12 outputs known in 941 samples).
+
+A margin step for that setup miss was tried on this database and not kept.
+Each path from an input under 12 ps of setup at SS on the flow's extraction
+had its cells sized up one drive strength at a time, where the step's own
+timing read a gain. It sized ``input98``, the port buffer of
+``alloc_meshlet[3]``, from ``BUFx2`` to ``BUFx3`` and rerouted its two nets
+(17:06 to 17:45 on 14 threads); the step's timing before routing read
+``write_ready`` above 12 ps, and the final report read +8.10 ps against
++6.64 ps. The path is bound by wire: the west pin at y = 144.5 um feeds two
+``BUFx6f`` wire buffers at x = 30 and 92 um and the port buffer at 160 um,
+169 ps from the pin to the port buffer's output at SS, and the larger port
+buffer loads the 68 um wire ahead of it more. Flat timing would have read
+about -0.9 ps there, so the database before the trial was restored (its
+final report and GDS written again from it) and the step is not part of the
+flow.

@@ -101,8 +101,10 @@ under a 10% derate (Phonolite-MAC specification, Clocks, resets and modes).
   `alloc_meshlet[3]`, reads -2.37 ps at SS in `func` and `bist`. The port
   budgets count from the register nearest the mean clock arrival, which a
   flat session takes over both levels' registers and sign-off over the
-  top's own, where the same path passes. Hold passes in every flat
-  session, by 2.75 ps at the least.
+  top's own, where the same path passes. The path is bound by 160 um of
+  wire from the west pin, and a larger port buffer on it gained 1.5 ps
+  (`runs/top_route_twelfth.rst`). Hold passes in every flat session, by
+  2.75 ps at the least.
 - Own targets: skew over both levels 134.1 ps against 100, and SRAM setup
   margin against 45 ps at the table's inputs and outputs (3.6 and 26.2 ps,
   estimates).
