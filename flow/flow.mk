@@ -113,7 +113,8 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/3_place.odb $(DIGESTS)/bank_route
 	QT_QPA_PLATFORM=offscreen IMAGE_FILE=$(BANK_WORK)/attribute_bank_route.png IMAGE_STAGE=6_final IMAGE_WIDTH=400 \
 	  $(FLOW_BANK) run OPENROAD_CMD='openroad -no_init -gui -exit' RUN_SCRIPT=$(CURDIR)/flow/save_image.tcl RUN_LOG_NAME_STEM=6_image
 
-# the ECO passes, then a last step on their result; the last step's database is the final one
+# the ECO passes, a last step on their result and the margin step on that; the margin step's
+# database is the final one
 eco-bank: $(BANK_FINAL)/6_eco_margin.done
 
 # a pass whose detailed route lists a net to reroute (flow/eco_bank.tcl) runs again from its input,
@@ -150,17 +151,18 @@ $(BANK_STEPS)/passes/6_final.odb: $(BANK_FINAL)/6_eco.done
 	  mv $(BANK_STEPS)/passes.new $(BANK_STEPS)/passes
 
 # hold buffer removal on paths from the partition's inputs that are short of setup
-# (flow/eco_bank_final.tcl), then the final report and GDS
+# (flow/eco_bank_final.tcl), then the final report
 $(BANK_FINAL)/6_eco_final.done: $(BANK_STEPS)/passes/6_final.odb $(DIGESTS)/bank_eco_final
 	$(call bank_eco_pass,6_eco_final,$(BANK_STEPS)/passes,eco_bank_final.tcl)
 	$(FLOW_BANK) FLOW_VARIANT=eco do-6_report
+	touch $@
+
+# the last ECO step's result (database, parasitics and constraints), kept in a folder of its own,
+# from which the margin step starts
+$(BANK_STEPS)/final/6_final.odb: $(BANK_FINAL)/6_eco_final.done
 	rm -rf $(BANK_STEPS)/final $(BANK_STEPS)/final.new; mkdir -p $(BANK_STEPS)/final.new && \
 	  cp $(BANK_FINAL)/6_final.spef $(BANK_FINAL)/6_1_fill.sdc $(BANK_FINAL)/6_final.odb $(BANK_STEPS)/final.new/ && \
 	  mv $(BANK_STEPS)/final.new $(BANK_STEPS)/final
-	touch $@
-
-# the last ECO step's result, kept in a folder of its own, from which the margin step starts
-$(BANK_STEPS)/final/6_final.odb: $(BANK_FINAL)/6_eco_final.done
 
 # SRAM input setup margin by threshold-voltage swaps and hold margin inside the partition
 # (flow/eco_bank_margin.tcl), then the final report and GDS
