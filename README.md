@@ -33,8 +33,9 @@ FF (estimates). The last ECO step (`flow/eco_bank_final.tcl`) takes hold
 buffers off input paths that are short of setup where at least 3 ps of hold
 stay. The margin step (`flow/eco_bank_margin.tcl`) moves the cells of the
 worst SRAM input paths to low Vt for the 45 ps of SRAM setup margin, and
-puts a hold buffer on each scan input under 10 ps of hold, the margin that
-flat timing takes from hold inside the partition. Before the margin step the
+puts a hold buffer ahead of each endpoint under 10 ps of hold whose path
+starts at a register (216 scan inputs), for the margin that flat timing
+takes from hold inside the partition. Before the margin step the
 partition was rebuilt once on a new machine from an empty build folder with
 every recorded figure the same, and signed off again.
 
